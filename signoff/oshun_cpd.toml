@@ -8,19 +8,64 @@ synth = "build/synth/oshun_cpd.v"
 def = "build/final/oshun_cpd.def"
 gds = "build/final/oshun_cpd.gds"
 
+# The flow platform's copy of this view gives A_DOUT a load limit of 0.064 fF,
+# so the kit's own Liberty is named for every role.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/oshun_cpd_func.sdc"]
+sdc = ["constraints/oshun_cpd.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/oshun_cpd_shift.sdc"]
+sdc = ["constraints/oshun_cpd.sdc"]
+
+# Ports the specification leaves open: resets and test pins
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "reg_rst_n"
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 25]
+
+# The specification's stream and register budgets, held in shift too
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+# Neighbouring blocks drive and load every pin
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 # Scan chains are added in the layout
 [[inserted]]

@@ -1,0 +1,16 @@
+# Picture of a layout stage, from its DEF
+source flow/settings.tcl
+
+foreach file $lef_files {
+  read_lef $file
+}
+read_def $::env(DEF)
+
+# The offscreen view has no window to fit, so the die is named as the area.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  -width 1000 $::env(PNG)

@@ -1,0 +1,89 @@
+# Layout settings for oshun_cpd, by stage
+
+# Kit
+# Sign-off reads the open flow's copy of the kit's cell views, whose
+# technology LEF names its via rules unlike the kit's own, so the layout reads
+# that copy too. The SRAM Liberty comes from the kit: the copy of the 256x48
+# states its output load limit in farads, which reads as no load at all.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set fold_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set comb_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set lef_files [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/$fold_macro.lef \
+  $kit/sg13g2_sram/lef/$comb_macro.lef]
+set corner_libs [dict create \
+  slow [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${fold_macro}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${comb_macro}_slow_1p08V_125C.lib] \
+  fast [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${fold_macro}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${comb_macro}_fast_1p32V_m55C.lib]]
+set sdc_file constraints/oshun_cpd.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set site CoreSite
+
+# Cells that repair and the clock tree may not use
+# sg13g2_dfrbp_2 is left out as in the kit's own flow, and scan flops come in
+# only through the scan stage.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp}
+
+# Floorplan
+set core_utilization 0.46
+set aspect_ratio 1.2
+set core_margin 15.0
+set macro_halo 5.0
+set macro_channel 40.0
+set comb_bank_west 580.0
+set lane_shift 200.0
+set lane_density 0.55
+set lane_gap 30.0
+set wrapper_depth 30.0
+set southwest_units {u_regs u_planner u_mbist u_core_reset u_reg_reset}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pins_west {s_axis_*}
+set pins_east {m_axis_*}
+set pins_south_order {clk reg_clk rst_n reg_rst_n}
+set pins_south {s_axil_* scan_en test_mode scan_in* scan_out*}
+set signal_layers Metal1-Metal5
+
+# Scan
+# sg13g2 has no flip-flop without a reset, so every flop has a scan twin.
+set scan_chains 8
+set scan_balance 0.10
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set reset_ports {rst_n reg_rst_n}
+
+# Power grid
+set rail_width 0.44
+set strap_topmetal1_width 2.2
+set strap_topmetal1_pitch 75.6
+set macro_strap_width 2.2
+set macro_strap_pitch 25.2
+
+# Placement
+set place_density 0.60
+set port_buffer sg13g2_buf_4
+
+# Clock tree
+set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set insertion_limit 2.7
+set skew_limit 0.6
