@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second review later read the plan and the requirements again. Each row is a fault shown with a concrete case, and
+the specification was changed for every fix listed. Rows DR-1 to DR-10 come
+from the first review and SR-1 to SR-4 from the second. A status of planned
+means that the covering test or run has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - After power-up, a core reset or BIST, the active synthesis bank holds
+       unknown or stale data. It is subtracted, folded and fitted, and the loop
+       locks onto it.
+     - high
+     - A valid flag per synthesis bank, and an invalid bank plays back zero.
+       Reset, BIST and every commit clear both flags, and only a synthesis pass
+       sets one.
+     - bench runs workload, reset_core and bist, checked from the first sample,
+       and the gate-level workload from random memory contents
+     - planned
+   * - DR-2
+     - At 64 MS/s most gaps are two cycles, so any fixed read-to-write distance
+       on the single-port fold bank collides with some gap pattern.
+     - high
+     - Write bin k three edges after its sample, read ahead on the first edge
+       after that write and keep the data in a two-entry buffer (read distance
+       corrected in SR-4).
+     - bench run workload with long runs of two- and three-cycle gaps, and the
+       fold unit's assertion against a read and a write on one edge
+     - planned
+   * - DR-3
+     - The swap followed the write of bin 255, so a register added during
+       closure moved it, and the residual lost bit-exactness against the model.
+     - medium
+     - The swap comes exactly S cycles after the last fold write of the block,
+       and a sample uses the bank selected when its playback read was issued.
+       The model applies the same rules.
+     - bench run workload, bit-exact across many swaps, and its measured update
+       latency
+     - planned
+   * - DR-4
+     - Folding is continuous, so half of each block at B = 16 is folded
+       against the old comb, and at unity gain the residual rings.
+     - medium
+     - None to the schedule, because two ping-pong fold banks mean continuous
+       folding. The specification derives the stable range of step_shift and
+       recommends step_shift 20 with fold_shift = log2(B) - 4.
+     - model convergence run at B = 16 and B = 256, and bench runs workload
+       (B = 16) and block256
+     - model run, matching the specification, and bench planned
+   * - DR-5
+     - Settings or a line written in mid-block or mid-update reach a running
+       pass, and a register-domain reset in mid-update changes the shifts for
+       the remaining groups.
+     - high
+     - Settings and the master list live in the register domain, and the core
+       copies them only at a commit at a block end. reg_rst_n is synchronized
+       on both edges.
+     - bench runs config_midpass and reset_reg, bit-exact against the model
+       with the commit block
+     - planned
+   * - DR-6
+     - A core reset alone erased the line list held in the lanes, and
+       cancellation was lost with nothing to tell the host.
+     - high
+     - The master list lives in the register domain and survives rst_n. The
+       first block end after a core reset commits and reloads it.
+     - bench run reset_core, in mid-traffic and with an access in the first
+       cycle after the reset ends
+     - planned
+   * - DR-7
+     - BIST started during traffic lets the fold read-ahead drive A_MEN in the
+       cycle before A_BIST_EN rises, and BIST data is subtracted from live
+       samples.
+     - high
+     - BIST only with the loop disabled and no update running, s_axis_tready
+       low during it, guard cycles around A_BIST_EN also at a core reset, and
+       the comb cleared and the fold restarted at its end.
+     - bench run bist (refused while enabled, passes on all four macros, a
+       planted wrapper fault fails it) and the SRAM wrapper guard assertion
+     - planned
+   * - DR-8
+     - The sizing rule could pick three lanes, which need 5,760 cycles per
+       update against the 4,224 that the tracking loop allows.
+     - high
+     - LANES is 4 or 5 only, and the unit estimates sum to 32,200 cells.
+     - first-synthesis cell count in runs/, and the workload's update latency
+       against 4,224
+     - planned
+   * - DR-9
+     - The synthesis banks need 873 um, more than the eastern half of the core,
+       and with the lanes centred the southwest strip reaches 66% density.
+     - medium
+     - The synthesis banks end at the east end of the south edge and leave at
+       least 580 um to the west, the lanes move about 200 um east, and the
+       southwest group gets a region at 46%.
+     - floorplan check script, and the density and congestion of the first
+       placement in runs/
+     - planned
+   * - DR-10
+     - Hold into the SRAMs (about 1.1 ns on A_DIN and 0.85 ns on A_ADDR at the
+       slow corner) needs two or three delay cells on each of 384 pins, which
+       the budget left out.
+     - medium
+     - SRAM clock pins arrive no later than their wrapper registers, and about
+       1,000 hold buffers near the pin edges are budgeted.
+     - hold at both corners in the first full sign-off run
+     - planned
+   * - SR-1
+     - Paths between clk and reg_clk were timed with both pins ideally aligned.
+       A 200 ps misalignment on the chip fails hold by up to 150 ps, and the
+       Liberty model cannot show it.
+     - high
+     - 0.1 ns of pin skew is added to the uncertainty between the two clocks in
+       both directions (0.33 ns setup, 0.15 ns hold), and the integration notes
+       give the chip the same limit.
+     - timing with the inter-clock uncertainty at both corners in the first
+       full sign-off run
+     - planned
+   * - SR-2
+     - An asynchronous assertion of rst_n clears the planner's write flops at
+       different times inside the setup window of the register domain, which
+       can store a wrong list entry that the lanes later reload.
+     - high
+     - rst_n is synchronized on clk in assertion as well as release, so all
+       core flops clear on one clk edge.
+     - bench run reset_core, which still needs a core reset during the
+       planner's list write, and the reset crossing check of the sign-off run
+     - planned
+   * - SR-3
+     - A block end in the middle of 32 list writes commits a mix of new and old
+       lines, where one bin entered twice doubles its loop gain, and B and
+       fold_shift can be committed apart.
+     - high
+     - A commit happens only on a request, set by the host after its last
+       write or by the planner when done, and setting writes are refused while
+       it is pending.
+     - bench runs config_midpass, planner and saturate
+     - planned
+   * - SR-4
+     - With a two-cycle gap, a read of bin k + 1 issued after the write of bin
+       k returns its data one edge too late for the write of bin k + 1.
+     - high
+     - Read bin k + 2 instead, which gives three edges from read to write, and
+       skip reads whose data would land in a first period.
+     - bench run workload with two-cycle gaps, and the fold unit's assertion
+     - planned

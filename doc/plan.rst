@@ -1,0 +1,869 @@
+=======================
+oshun-cpd specification
+=======================
+
+The design
+==========
+
+oshun-cpd cancels common-path distortion in the digital-return upstream
+receiver of a fiber node. Corroded connectors in the plant mix the downstream
+carriers, and their second- and third-order beats land in the 5-65 MHz return
+band as a comb of lines on a 250 kHz grid. The block learns the complex
+amplitude of each line, synthesizes one period of the comb and subtracts it
+from every incoming sample.
+
+Samples arrive as complex baseband centred on 35 MHz at 64 MS/s. At that rate
+one period of the 250 kHz grid is exactly 256 samples, so the whole comb is a
+single periodic waveform of 256 samples, and a line at frequency f sits in bin
+b = ((f - 35 MHz) / 250 kHz) mod 256. We fold the residual period by period
+into 256 bins, fit the amplitude of every line to the folded block by
+correlation, and rebuild the comb from the amplitudes. The lines are
+orthogonal over whole periods, so the correlation is a block least-squares fit.
+
+The block is a flat hard macro in IHP SG13G2, closed at 133 MHz, with about
+32,000 standard cells (estimate) and four 256-word SRAMs. The chip places two
+copies, one for each return port. What is seen at the ports and registers is
+specified in *oshun-cpd ports and registers*, and what the chip team must know
+is in *oshun-cpd integration notes*.
+
+Signal flow and the loop
+========================
+
+Every accepted sample x has a phase k, the count of accepted samples modulo 256
+since the end of the core reset. It meets the comb value c(k), which was read
+from the active synthesis bank when the previous sample was accepted. The
+residual r = x - c leaves on the east edge, one output beat for each input
+sample, and is also folded into bin k of the active fold bank. In the first
+period of a block the fold writes r instead of adding it, so no clearing pass
+is needed.
+
+A block is B periods (B from 16 to 256) and always starts at k = 0. When it
+ends, the next block starts at once in the other fold bank, and the update
+sequencer works on the finished bank in two passes on the lanes:
+
+* Fit. The lines are taken LANES at a time. For each group the sequencer reads
+  the 256 folded bins in order, rounds each to 16 bits and broadcasts it to all
+  lanes. Each lane correlates it with the phasor of its own line and, at the end
+  of the group, steps the amplitude of that line by the correlation shifted
+  right by step_shift.
+* Synthesis. For each k the sequencer runs through the groups. Each lane
+  multiplies the amplitude of its line by the phasor, the reduction tree sums the
+  lanes, and an accumulator sums the groups. The comb value for bin k is written
+  to the inactive synthesis bank.
+
+The synthesis banks swap exactly S cycles after the last fold write of the
+block. Each synthesis bank has a valid flag, and an invalid bank plays back
+zero. Reset, memory BIST and every commit clear both flags, and only a
+synthesis pass sets one, so the loop never starts from unwritten or stale
+memory.
+
+Folding is continuous, so the first part of every block is folded against the
+comb that the running update is about to replace. The loop therefore behaves
+as a block update delayed by about half a block at B = 16, and the stable range
+of step_shift is derived in `Stable range of step_shift`_.
+
+Units
+=====
+
+Every unit is one module (prefix ``oshun_``), and ``oshun_pkg`` holds the sizes.
+LANES is 4, so the 32 lines form GROUPS = 8 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 10 20
+
+   * - Unit
+     - Module
+     - Clock
+     - Cells (estimate)
+   * - register port, configuration registers, master line list
+     - ``oshun_regs``
+     - reg_clk
+     - 4,600
+   * - comb planner
+     - ``oshun_planner``
+     - clk
+     - 3,000
+   * - input, playback subtraction and output pipeline
+     - ``oshun_stream``
+     - clk
+     - 600
+   * - fold unit with both fold banks
+     - ``oshun_fold``
+     - clk
+     - 1,200
+   * - update sequencer, shadow settings and commits
+     - ``oshun_update``
+     - clk
+     - 400
+   * - lane with its phasor table, line slots and amplitudes (four)
+     - ``oshun_lane``, ``oshun_sincos``
+     - clk
+     - 4 x 5,000
+   * - reduction tree, group accumulator, synthesis banks and playback read
+     - ``oshun_comb``
+     - clk
+     - 1,200
+   * - memory BIST controller
+     - ``oshun_mbist``
+     - clk
+     - 1,200
+   * - total
+     -
+     -
+     - 32,200
+
+The SRAMs sit behind ``oshun_sram_256x48`` and ``oshun_sram_256x32``, counted in
+the fold and comb units. Clock gates sit behind ``oshun_clock_gate`` and reset
+synchronizers behind ``oshun_reset_sync``.
+
+The lanes dominate. Each has four 16 x 12 multipliers, shared between the fit
+and synthesis passes by an operand select, a quarter-wave phasor table, the
+complex combine, the 38-bit correlation accumulators and the storage for its
+own lines. Line l lives in lane l mod LANES, slot l div LANES. Keeping lines and
+amplitudes inside the lanes avoids a 32-way amplitude bus across the die. We
+expect about 4,800 flip-flops in all, 35% of them in the lanes (estimate).
+
+Comb planner
+------------
+
+A PLAN_START clears a second-order map and a third-order map of 241 bits each
+(index = code - 20, codes 20 to 260 are 5 to 65 MHz). For every pair i <= j of
+valid carriers the planner marks \|ci + cj\| and \|ci - cj\| in the
+second-order map when they lie in 20 to 260. For every triple i <= j <= l of
+valid carriers it marks \|ci + cj + cl\|, \|ci + cj - cl\|, \|ci - cj + cl\| and
+\|ci - cj - cl\| in the third-order map. The list then takes the second-order
+codes in ascending order, followed by the third-order codes that are not in the
+second-order map, again ascending, up to 32 in all. The bin of a code is
+(code - 140) mod 256.
+
+For example, carriers at 111 MHz and 117 MHz (codes 444 and 468) beat at 6 MHz,
+code 24, which gives bin 140. The planner walks one triple per cycle, and a
+triple with l = j also stands for the pair (i, j). The 45,760 triples of 64
+carriers take as many cycles, and the scan and the list write add a few
+hundred. At the end the planner writes all 32 LINE entries (the listed lines
+first, the rest invalid), sets PLAN_INFO to the count and sets COMMIT pending.
+
+Number formats and arithmetic
+=============================
+
+All values are two's complement, and the output is bit-exact against the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Quantity
+     - Format
+   * - input x, residual r
+     - 12-bit I and Q, packed as {Q, I} in 24 bits
+   * - fold accumulator
+     - 24-bit I and Q, one 48-bit word per bin
+   * - folded sample f
+     - 16-bit I and Q
+   * - phasor
+     - 12-bit cosine and sine
+   * - correlation accumulator
+     - 38 bits, wide enough for 256 products without overflow
+   * - line amplitude a
+     - 16-bit I and Q, 4 fraction bits below the input LSB
+   * - synthesis accumulator
+     - 36 bits
+   * - comb sample c
+     - 16-bit I and Q, 4 fraction bits, one 32-bit word per bin
+
+Rounding is rnd(v, s) = floor((v + 2^(s-1)) / 2^s) for s > 0 and rnd(v, 0) = v,
+so a half rounds up (rnd(8, 4) = 1 and rnd(-8, 4) = 0). Saturation satN(v)
+clamps v to the range of an N-bit signed number. Every rule below applies to I
+and Q separately unless it combines them.
+
+#. Residual: r = sat12(x - rnd(c, 4)).
+#. Fold: in the first period of a block acc[k] = r sign-extended to 24 bits.
+   In later periods acc[k] = sat24(acc[k] + r).
+#. Folded sample: f = sat16(rnd(acc, fold_shift)), with fold_shift from 0 to 8.
+#. Phasor table: cos[p] = floor(2047 cos(2 pi p / 256) + 0.5) and
+   sin[p] = floor(2047 sin(2 pi p / 256) + 0.5) for p = 0 to 255. For example
+   cos[0] = 2047, cos[32] = sin[32] = 1447 and cos[64] = 0.
+#. Phase: line m with bin b_m uses p = (b_m k) mod 256 at bin k.
+#. Fit, over the 256 bins of a finished block, exact with no intermediate
+   rounding:
+   C_re = sum over k of (f_re[k] cos[p] + f_im[k] sin[p]) and
+   C_im = sum over k of (f_im[k] cos[p] - f_re[k] sin[p]).
+#. Amplitude step: a_re = sat16(a_re + rnd(C_re, step_shift)) and
+   a_im = sat16(a_im + rnd(C_im, step_shift)), with step_shift from 0 to 31.
+#. Synthesis, for each k: acc_re = sum over valid lines of
+   (a_re cos[p] - a_im sin[p]), acc_im = sum over valid lines of
+   (a_re sin[p] + a_im cos[p]), and c[k] = sat16(rnd(acc, 11)).
+#. Invalid lines contribute zero and are not stepped, so their amplitude stays
+   zero. A core reset and every commit clear all amplitudes.
+#. Playback: an invalid synthesis bank gives c = 0.
+
+A line entered twice in the list is fitted by two slots, so its loop gain
+doubles. The planner never lists a bin twice, and a host that writes the list
+itself must avoid it.
+
+Cycle-level behaviour
+=====================
+
+These rules make the RTL and the reference model agree to the bit, and the
+model applies them to every sample with its acceptance cycle. Edges of clk are
+numbered, and a value "sampled at edge n" is the value just before edge n.
+
+A sample is accepted at edge t when s_axis_tvalid and s_axis_tready are both
+high. Its phase k is the count of accepted samples since the end of the core
+reset, modulo 256, so the first sample after a reset has k = 0. The phase does
+not advance during memory BIST, because nothing is accepted. The source never
+offers samples on two consecutive cycles, so accepted samples are at least two
+edges apart, and at 64 MS/s the gaps are two or three cycles (133 / 64 = 2.08
+cycles on average).
+
+.. list-table:: What happens to the sample accepted at edge t (phase k)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Action
+   * - t
+     - sample registered, playback read address for the next sample (k + 1)
+       loaded
+   * - t + 1
+     - the SRAM samples that playback read, and the residual r of this sample
+       is registered
+   * - t + 2
+     - fold sum register loaded from r and the buffered old value of bin k
+   * - t + 3
+     - bin k written into the fold bank, and m_axis_tvalid and m_axis_tdata
+       updated with r
+   * - t + 4
+     - the fold bank samples the read of bin k + 2
+   * - t + 5
+     - that read data is in the wrapper's output register, and it waits in a
+       two-entry buffer until its add
+
+Playback
+   The sample accepted at t_n uses the bank selection and valid flag as
+   sampled at edge t_(n-1) + 1, where t_(n-1) is the previous acceptance. The
+   read address is loaded at t_(n-1), the SRAM samples the read at
+   t_(n-1) + 1, and the output register holds the data from t_(n-1) + 2 on. The
+   valid flag is taken with the read and applied after the output register.
+   For the first sample after a core reset or BIST both flags are invalid, so
+   its comb value is zero whatever the timing.
+
+Residual and output
+   r is in a register from edge t + 1. It feeds the fold and the output
+   pipeline, and m_axis_tvalid is high for one cycle from edge t + 3, one beat
+   for every accepted sample, in order.
+
+Fold schedule
+   The bank is single-ported, and bin k is written at edge t + 3. We issue the
+   read of bin k + 2 at edge t + 4, the first edge after that write, which is
+   always free because the next write comes at t + 5 at the earliest. Reads and
+   writes then alternate for any mix of two- and three-cycle gaps. A read of
+   bin k + 1 at t + 4 cannot work. With a two-cycle gap, sample k + 1 is
+   accepted at t + 2, its sum register loads at t + 4 and its write is at
+   t + 5, but the data of a read at t + 4 reaches the output register only at
+   t + 5. Reading bin k + 2 gives at least three edges from read to write. In
+   the first period of a block the fold writes without reading, so the reads of
+   bins 0 and 1 that the samples at k = 254 and 255 would issue are skipped
+   when the next period is a first period.
+
+Block end
+   A block is B periods, with B the BLOCK_PERIODS value in force when its last
+   period is reached. It ends with the sample of k = 255 of its last period,
+   accepted at t_last, and E = t_last + 3 is the edge of its last fold write.
+   block_done is high in the cycle that ends at edge E. The next block starts
+   with the next sample (k = 0) in the other fold bank.
+
+Swap
+   With S = 2 x 256 x GROUPS + 64 = 4,160 at four lanes, reads sampled at
+   edges >= E + S use the new synthesis bank, and reads sampled at edges
+   <= E + S - 1 use the old one. The bank selection flop loads at edge
+   E + S - 1, and UPDATE_COUNT increments with the swap. The pipeline depth of
+   the passes is free below S, so registers added during timing closure never
+   move the swap.
+
+Commit
+   The commit is decided at edge E from the commit request as sampled at that
+   edge. It copies the settings, loads all 32 list entries into the lanes,
+   clears the amplitudes and clears both synthesis valid flags, so that reads
+   sampled at edges >= E + 2 return zero. It discards the finished block, and
+   no update runs for it. The first block end after a core reset always
+   commits (forced), which reloads the list that survived in the register
+   domain. Until then the shadow settings hold their reset values (loop
+   disabled, B = 16, fold_shift 0, step_shift 21).
+
+Update
+   Without a commit, and with the enable in force, the finished block is
+   updated by a fit pass and a synthesis pass, and the banks swap at E + S.
+   With the enable off, the block is discarded and the comb is kept.
+
+BIST end
+   Both valid flags are cleared. The fold stays idle until the next sample with
+   k = 0, which starts a new block whose first period writes. The block in
+   progress when BIST started is abandoned, and the amplitudes and settings are
+   kept.
+
+A block lasts at least 16 x 256 x 2 = 8,192 cycles, and an update ends S
+cycles after the block end, so a block end never finds an update or a commit
+running.
+
+Configuration and commits
+=========================
+
+The host settings (ENABLE, BLOCK_PERIODS, FOLD_SHIFT, STEP_SHIFT, the carrier
+plan and the master line list) live in the register domain. The core copies
+them into its shadow registers only at a commit, which happens at a block end.
+A write in mid-block or mid-update therefore never reaches a running pass, and
+the model is told the block at which each commit applies.
+
+A commit is requested by writing CTRL.COMMIT after the last write of a new
+list or new settings, and the planner requests one when it finishes. While the
+request is pending or the planner runs, writes to CONFIG, CARRIER and LINE are
+refused with SLVERR, so a commit never copies a half-written list or
+half-changed settings. The core acknowledges the request after it has copied
+the list, and the pending bit clears. A typical sequence writes LINE[0] to LINE[31] and CONFIG, writes
+CTRL = 0x2, and then polls STATUS until COMMIT_PENDING reads 0.
+
+After a core reset the first block end commits whether or not a request is
+pending, because the lanes lost their lines and the register domain kept them.
+This forced commit sends an acknowledge only if a request was pending at E, so
+a request that is set just after E is served at the next block end.
+
+Every commit loads the list, clears the amplitudes and the comb, and discards
+the finished block. The next update follows the block after the commit, so at
+B = 16 the first new comb plays back about one block plus S cycles after the
+commit.
+
+Memory BIST
+===========
+
+BIST is accepted only while the enable in force is off, no update runs and no
+BIST runs. Otherwise BIST_REFUSED is set and nothing else changes. An accepted
+start drops s_axis_tready, clears the fail flags of the wrappers, waits 8
+cycles for the fold pipeline to drain and raises A_BIST_EN on all four macros.
+The test runs on all of them at once over addresses 0 to 255, one operation
+per cycle.
+
+The sequence is a word-oriented March C- on the solid background D,
+followed by one intra-word element for each of the backgrounds 1 to 6, where d'
+is the inverse of d::
+
+   up(w D); up(r D, w D'); up(r D', w D); down(r D, w D'); down(r D', w D); up(r D)
+   up(w d, w d', r d', w d, r d)      for each background 1 to 6
+
+That is 10 x 256 + 6 x 5 x 256 = 10,240 operations. Bit i of the background
+word at address a is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Code
+     - Bit i at address a
+     - Example, 32-bit word at a = 0
+   * - 0 (solid)
+     - 0
+     - 0x00000000
+   * - 1 (checkerboard)
+     - i[0] xor a[0]
+     - 0xAAAAAAAA (0x55555555 at a = 1)
+   * - 2 to 6 (column)
+     - i[code - 1]
+     - 0xCCCCCCCC, 0xF0F0F0F0, 0xFF00FF00, 0xFFFF0000, and 0 for code 6
+
+On the 48-bit fold banks code 6 sets bits 32 to 47. On the 32-bit synthesis
+banks it equals the solid background and is run all the same.
+
+The controller broadcasts only bist_en, the operation, the write flag, the
+address, the background code and the polarity, which keeps wide buses off the
+die. Each wrapper expands the word for its own width, compares its read data
+two cycles after the macro sampled the read and keeps a sticky fail flag. The
+flags are copied into STATUS.BIST_FAIL at the end.
+
+The macro datasheet requires both memory enables to be low around a change of
+A_BIST_EN. Each wrapper therefore holds A_MEN and A_BIST_MEN low from one cycle
+before A_BIST_EN changes until one cycle after, also when a core reset ends a
+run, and holds both low while scan_en is high. An assertion in each wrapper
+checks the rule. A_DLY is tied to 1, A_BM and A_BIST_BM to all ones, and
+A_BIST_CLK and A_CLK both take clk.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 20 35
+
+   * - Clock
+     - Pin
+     - Period
+     - Source
+   * - clk
+     - ``clk``, south edge, southwest end
+     - 7.518 ns (133 MHz)
+     - node clock generator
+   * - reg_clk
+     - ``reg_clk``, beside ``clk``
+     - 15.036 ns (66.5 MHz)
+     - the same generator, clk divided by two
+
+reg_clk is divided from clk by the chip's clock generator, so the host and both
+copies share one register clock, and it reaches the macro on a pin of its own.
+Its rising edges coincide with every other rising edge of clk, and the design
+does not depend on which. The constraints declare it as a clock generated from
+the clk port with a division by two, so every path between the domains is a
+plain timed path without synchronizers. Such a path always has one clk period
+(7.518 ns) for setup, whichever phase the divider has.
+
+The two pins may be misaligned on the chip. We allow 0.1 ns of pin-to-pin skew
+in either direction and add it as inter-clock uncertainty on every path
+between clk and reg_clk, in both directions. Setup uncertainty is then 0.33 ns
+and hold uncertainty 0.15 ns on those paths, against 0.23 ns and 0.05 ns within
+a domain. The integration notes give the chip the same 0.1 ns as a limit.
+
+A pulse from the register domain lasts one reg_clk cycle, two clk cycles, and
+the core detects its rising edge. An event from the core to the register
+domain is a level held exactly two clk cycles, which one reg_clk edge sees
+whatever the phase, or a held level.
+
+Both resets pass ``oshun_reset_sync``, two flops on their own clock with no
+asynchronous clear, so assertion and release are both synchronous. The
+synchronized reset then clears the flops of its domain through their
+asynchronous clear, all on one edge. An asynchronous assertion of rst_n would
+be unsafe. The planner writes the master line list through core flops that the
+register domain samples, and a reset arriving between clock edges would clear
+the write enable, index and data at slightly different times inside the setup
+window of the register flops, which could then store a wrong entry or go
+metastable. With the assertion synchronized to clk, those flops clear on one
+clk edge, which the register domain sees as a clean write or no write.
+reg_rst_n is synchronized on reg_clk for the same reason in the other
+direction. With test_mode high, as in scan test, the raw pins drive the
+internal resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Use
+   * - func
+     - 133 MHz operation, memory BIST included. scan_en and test_mode are low.
+   * - shift
+     - scan shift, with both clock pins driven at 25 MHz (40 ns) in phase and
+       scan_en and test_mode high
+
+The design has full scan in eight chains. The kit has no flip-flop without a
+reset, so every flop is replaced by its scan version. Chains never mix the two
+clock domains, so about two chains hold the register domain and six the core
+(estimate), with lengths balanced within 10%. The SRAMs are not in the chains,
+and their wrappers keep both memory enables low while scan_en is high.
+
+Clock gates (``oshun_clock_gate`` around sg13g2_slgcp_1, whose test enable takes
+scan_en) stop the lanes and the update sequencer between updates. Further gates
+stop the line slots and amplitudes in the lanes between loads and steps, and
+every carrier and line register between writes, one gate for each written
+byte. In shift every gate is open.
+
+Sizes and margins
+=================
+
+Figures marked as estimates come from the unit estimates and the kit's
+library tables, not from a run. The SRAM figures are from the kit's Liberty
+models of the two macros at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, -55 C for the SRAMs and -40 C for the cells).
+
+Cells and area
+--------------
+
+The units sum to 32,200 cells. About 1,000 hold buffers at the SRAM pins come on
+top (see `Hold into the SRAMs`_), so about 33,200 cells are placed (estimate),
+close to the requirements' estimate of about 32,000.
+
+.. list-table:: Standard-cell area (estimate)
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Part
+     - Cells
+     - um2 each
+     - um2
+   * - flip-flops as scan flops (sg13g2_sdfrbpq_1)
+     - 4,800
+     - 63.5
+     - 304,800
+   * - hold buffers (sg13g2_dlygate4sd3_1)
+     - 1,000
+     - 16.3
+     - 16,300
+   * - other cells, at an assumed mean
+     - 27,400
+     - 10.6
+     - 290,900
+   * - total
+     - 33,200
+     -
+     - 612,000
+
+The macros take 2 x 596.48 x 118.78 + 2 x 416.64 x 118.78 um2 = 240,700 um2.
+At 46% utilization of macros and cells together the core needs
+(612,000 + 240,700) / 0.46 = 1,853,700 um2. With a 15 um margin to the die edge
+and a die of 1.2:1, that gives a die of about 1,525 x 1,270 um and a core of
+about 1,494 x 1,240 um (estimate). The outline is fixed at RTL freeze from the
+measured cell area of the first full synthesis, by the same rule.
+
+SRAM read path
+--------------
+
+Clock to A_DOUT is 5.26 ns at the slow corner against a 7.518 ns period. Less
+the 0.23 ns uncertainty, about 2.0 ns remain for the wire and the setup of the
+capturing register, which is enough only for a register next to the macro.
+Every A_DOUT is therefore registered in its wrapper beside the macro, and no
+path goes from A_DOUT to an SRAM input in one cycle. The fold adds in the cycle
+after that register, and the playback subtraction likewise.
+
+Hold into the SRAMs
+-------------------
+
+At the slow corner the macros need about 1.1 ns of hold on A_DIN (0.91 ns on
+the 256x32 macro) and 0.85 ns on A_ADDR, and 0.42 ns on A_DIN at the fast corner,
+against a clock-to-Q of 0.3 to 0.4 ns for the wrapper registers. We handle it in
+two ways. Every SRAM clock pin arrives no later than its wrapper registers,
+which reduces the hold need and also adds margin to the read path. The rest is
+repaired with delay cells. With sg13g2_dlygate4sd3_1 at about 0.55 ns (slow)
+and 0.25 ns (fast), a pin needs two or three of them. The functional and BIST
+data and address pins of the four macros come to 384, so we budget about 1,000
+hold buffers, placed within about 50 um of the pin edges (estimate).
+
+Port paths
+----------
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion delay does not eat into them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - External
+     - Uncertainty
+     - Left inside
+   * - sample input to first register
+     - 2.7 ns
+     - 0.23 ns
+     - 4.59 ns
+   * - register to s_axis_tready
+     - 2.7 ns
+     - 0.23 ns
+     - 4.59 ns
+   * - register to residual output
+     - 3.4 ns
+     - 0.23 ns
+     - 3.89 ns
+   * - AXI4-Lite, either direction
+     - 7.5 ns
+     - 0.23 ns
+     - 7.31 ns
+   * - clk to reg_clk, either direction
+     -
+     - 0.33 ns
+     - 7.19 ns
+
+The residual leaves from registers beside the east pins, and the middle stage
+of the output pipeline carries the bus across the die.
+
+Clock insertion
+---------------
+
+The clock pin is at the southwest corner, and most flip-flops sit in the lanes,
+whose centre is about 940 um east and 630 um north of it. A trunk on wide Metal4
+and Metal5 wires runs from the pin to the centre before the tree branches. Over
+1.6 mm a 0.8 um Metal5 wire has about 200 ohm and 0.25 pF, an RC delay of about
+25 ps, so the trunk costs only its two or three buffers.
+
+.. list-table:: Insertion delay at the slow corner (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Stages
+     - ns
+   * - trunk buffers (sg13g2_buf_16, about 0.18 ns each)
+     - 3
+     - 0.55
+   * - clock gate (sg13g2_slgcp_1)
+     - 1
+     - 0.26
+   * - tree levels at fanout 8 for about 4,800 sinks
+     - 5
+     - 0.90
+   * - wire and slew allowance
+     -
+     - 0.30
+   * - total, against the limit of 2.7 ns
+     -
+     - 2.0
+
+Both trees are built to one target insertion delay, so the skew over all
+registers of both clocks stays within 0.6 ns.
+
+Update latency
+--------------
+
+The update takes two passes of 256 x GROUPS cycles and a fixed tail, and the
+swap comes at S = 2 x 256 x ceil(32 / LANES) + 64, which is 4,160 at four
+lanes. The requirements allow 2 x 256 x ceil(32 / LANES) + 128 = 4,224 cycles
+from the last sample of a block written into the fold bank to the first output
+that uses the new comb. We count from the acceptance of that sample, three
+cycles before its write, which is the stricter reading. The remaining 64 cycles
+cover the tail after the swap:
+
+#. The last sample is accepted at t_last, and its fold write is at
+   E = t_last + 3.
+#. The new bank serves reads sampled at edges >= E + S, so the first sample
+   using it is the one after an acceptance at or after t_last + S + 2.
+#. That acceptance comes at most g - 1 cycles later, where g is the longest gap,
+   and the next sample at most g cycles after it.
+#. Its output beat appears three edges after it is accepted.
+
+The first output that uses the new comb therefore appears at most
+S + 4 + 2g cycles after t_last. That is S + 8 = 4,168 cycles with every gap two
+cycles and S + 10 = 4,170 with gaps of two and three, 54 cycles inside the
+limit. At slower sample rates the tail grows with the gap, because the loop
+waits for samples.
+
+Lane count
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - LANES
+     - GROUPS
+     - Update limit (cycles)
+     - Swap count S
+   * - 3
+     - 11
+     - 5,760
+     - 5,696
+   * - 4
+     - 8
+     - 4,224
+     - 4,160
+   * - 5
+     - 7
+     - 3,712
+     - 3,648
+
+The requirements accept three to five lanes, but the tracking loop fixes the
+update at 4,224 cycles, and three lanes need 5,760. LANES is therefore 4 or 5,
+whichever comes nearer 32,000 cells at the first synthesis.
+
+Stable range of step_shift
+--------------------------
+
+For one line with an amplitude error e (in input LSB), a folded block of B
+periods gives a correlation of 256 x 2047 x B x e / 2^fold_shift, and the
+amplitude moves by that shifted right by step_shift. The comb follows the
+amplitude with a factor 2047 / 2^15, so one update removes the fraction
+
+   g = 256 x 2047^2 x B / 2^(15 + fold_shift + step_shift),
+
+about B x 2^(15 - fold_shift - step_shift). Because folding is continuous, a
+share rho of each block is folded against the comb from two updates back, and
+the error follows e[j] = (1 - g (1 - rho)) e[j-1] - g rho e[j-2]. This is
+stable when g rho < 1 and g (1 - 2 rho) < 2. The share is
+rho = 0.489 at B = 16 and 0.031 at B = 256 at 64 MS/s, and 0.508 at B = 16 when
+every gap is two cycles.
+
+We recommend fold_shift = log2(B) - 4, rounded up, which keeps the folded
+sample within 16 bits for any residual (0 at B = 16, 4 at B = 256). Then
+g is about 2^(19 - step_shift) at every B:
+
+* The usable range is step_shift >= 19, or in general
+  fold_shift + step_shift >= log2(B) + 15.
+* At step_shift = 18 (g = 2) the loop still converges at B = 256, but at
+  B = 16 it is marginal and diverges when every gap is two cycles.
+* The recommended value is step_shift = 20 (g = 0.5), which halves the error
+  at each update at both ends of the B range. The reset value 21 (g = 0.25)
+  gives a factor of about 0.70 per update.
+
+These figures were produced by the reference model's convergence script, which
+runs both the recurrence and the bit-exact model with two lines on bins 140
+(300 LSB) and 152 (120 LSB) and 4 LSB of noise, at 64 MS/s with gaps of two and
+three cycles (``python3 model/convergence.py``, about one minute):
+
+.. list-table:: Error of the bin-140 line per update, bit-exact model
+   :header-rows: 1
+   :widths: 10 10 14 14 52
+
+   * - B
+     - step_shift
+     - Recurrence radius
+     - Measured ratio
+     - Error (LSB) after updates 0 to 6
+   * - 16
+     - 18
+     - 0.988
+     - 0.976 (marginal)
+     - 300, 299, 287, 298, 274, 297, 261
+   * - 16
+     - 19
+     - 0.699
+     - 0.695
+     - 300, 0.25, 146, 72, 36, 53, 8.0
+   * - 16
+     - 20
+     - 0.494
+     - 0.493
+     - 300, 150, 38, 7.9, 15, 9.5, 3.5
+   * - 16
+     - 21
+     - 0.697
+     - 0.700
+     - 300, 225, 160, 112, 78, 55, 38
+   * - 256
+     - 18
+     - 0.867
+     - 0.889
+     - 300, 299, 262, 227, 197, 171, 148
+   * - 256
+     - 20
+     - 0.484
+     - 0.487
+     - 300, 150, 73, 35, 17, 8.3, 4.0
+   * - 256
+     - 21
+     - 0.748
+     - 0.748
+     - 300, 225, 168, 126, 94, 70, 53
+
+With every gap two cycles, B = 16 and step_shift = 18 give a measured ratio of
+1.014, so that setting diverges. The rounded step leaves a dead zone of
+2^(step_shift - 1 + fold_shift) / (256 x 2047 x B) LSB, 0.063 LSB at the
+recommended setting. A testbench run at B = 16 and step_shift = 20 should see
+the error of a line fall by about half at each update, down to that floor.
+
+Floorplan
+=========
+
+The data enter on the west, fold on the north, fit and synthesize in the centre
+and play back from the south, and the floorplan follows that path. The layout
+scripts find every object by query and derive the positions below from the
+outline. Coordinates are in um from the southwest corner of the core.
+
+Outline
+-------
+
+The die is a rectangle of 1.2:1 at 46% starting utilization, about
+1,525 x 1,270 um with a 15 um margin around the core (estimate, see
+`Cells and area`_). It is fixed at RTL freeze.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 15 25
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Place
+   * - fold banks 0 and 1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist (596.48 x 118.78 um)
+     - R0
+     - side by side against the north core edge, centred
+   * - synthesis banks 0 and 1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78 um)
+     - MX
+     - side by side against the south core edge, ending at its east end
+
+The SRAM pins lie along one long side of the macro. The fold banks in R0 face
+their pins south into the die, and the synthesis banks are flipped (MX) so that
+their pins face north. Each pair has a 40 um channel between its banks. The
+synthesis banks then take 873 um, more than the eastern half of the core, and
+start at about x = 620 um (estimate). The western part of the south edge, at
+least 580 um, stays free for the register port, scan and clock pins. The fold
+read-modify-write logic sits under the fold banks.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - west
+     - s_axis_tvalid, s_axis_tready, s_axis_tdata
+     - 26
+     - Metal3
+   * - east
+     - m_axis_tvalid, m_axis_tdata
+     - 25
+     - Metal3
+   * - south, southwest end
+     - clk, reg_clk, rst_n, reg_rst_n, 10 um apart
+     - 4
+     - Metal2
+   * - south, west of the synthesis banks
+     - AXI4-Lite port, scan_en, test_mode, scan_in, scan_out
+     - 124
+     - Metal2
+   * - north
+     - none, the edge abuts the demodulators' SRAMs
+     - 0
+     -
+
+The 124 south pins share about 560 um, about 4.5 um apart.
+
+Regions
+-------
+
+The lanes sit in four quadrants around the reduction tree, 30 um apart, held
+between the two macro rows. The lane block is shifted about 200 um east of the
+centre, to about x = 950 um. The folded sample comes down from the fold banks
+and is registered again at the entrance of each lane, and each lane registers
+its products at the edge that faces the tree, so no lane bus runs more than
+about 300 um (estimate).
+
+The register port, planner, BIST controller and reset synchronizers form the
+southwest group beside their pins and the clock pins. Its region runs from the
+west core edge to the synthesis banks and is sized at 46% of its own cell
+area, about 360,000 um2 for about 8,800 cells (estimate), which is why the
+lanes move east. The stream unit runs along the west side between the input
+pins, the read port of the synthesis banks and the fold banks. The residual
+crosses to the east pins as a registered bus along the north, clear of the
+centre.
+
+Channels and blockages
+----------------------
+
+Routing, not cell area, is expected to set closure around the tree, where the
+product buses of the lanes and the broadcast folded sample meet. Rows stop
+5 um short of every macro. The 40 um channels between the banks of a pair
+carry their pin wiring and the grid and get soft blockages, so only buffers
+are placed there. The strips along the SRAM pin edges keep room for the wrapper
+registers, the BIST expansion and compare, and the hold buffers.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal5 straps, horizontal, which
+also cross the Metal4 supply pins of the SRAMs, and TopMetal1 straps,
+vertical, which are the supply pins of the macro. TopMetal2 belongs to the
+chip. The first grid has Metal5 straps 2.2 um wide every 50.4 um and TopMetal1
+straps 2.2 um wide every 75.6 um, and the VDD! and VDDARRAY! pins of the SRAMs
+both connect to VDD.
+
+The static IR drop must stay within 3% on each rail. We compute it with feeds
+only where the chip's TopMetal2 straps are assumed to cross the TopMetal1
+straps of the same net, at the 100 um pitch that the integration notes state. The drop of the chip's own grid adds to this, so the chip keeps
+its share separately. No IR-drop figure exists yet. The layout is filled to the
+kit's density rules, because the chip team places the macro without opening it.
