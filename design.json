@@ -31,7 +31,7 @@
     "files": ["tb/oshun_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
