@@ -1,0 +1,55 @@
+# Equivalence, scan shift and four-state reset checks
+
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_STAGE ?= place
+CHECK_NETLIST := $(CHECKS_DIR)/$(CHECK_STAGE).v
+CHAINS_REPORT := $(BUILD_DIR)/scan/chains.rpt
+
+.PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails
+
+# Netlist of the checked stage, with scan flops and chains
+$(CHECK_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	STAGE=$(CHECK_STAGE) $(call layout,scripts/write_netlist.tcl,$(CHECKS_DIR)/netlist.log) || (tail -20 $(CHECKS_DIR)/netlist.log; exit 1)
+
+# Equivalence with the RTL in functional mode
+equiv: $(CHECK_NETLIST) $(SYNTH) tools/equivalence.sh tools/equivalence.yaml
+	$(call prove_equivalent,$(CHECK_NETLIST),$(CHECKS_DIR)/equiv)
+
+# The proof must fail on a netlist with one NAND gate turned into a NOR.
+equiv-fails: $(CHECK_NETLIST) $(SYNTH) tools/equivalence.sh tools/equivalence.yaml
+	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(CHECK_NETLIST) > $(CHECKS_DIR)/gate_changed.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/gate_changed.v
+	$(call prove_equivalent,$(CHECKS_DIR)/gate_changed.v,$(CHECKS_DIR)/equiv_gate_changed); test $$? -eq 1
+
+# Scan shift through every chain
+scan-shift: $(CHECK_NETLIST) $(SCAN) scripts/scan_shift.sh tb/scan/scan_shift_tb.sv
+	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHAINS_REPORT) $(CHECKS_DIR)/scan_shift.f
+	$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,$(CHECKS_DIR)/scan_shift.log) || (tail -20 $(CHECKS_DIR)/scan_shift.log; exit 1)
+	grep '^chain\|^SCAN SHIFT' $(CHECKS_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift.log
+
+# The shift must fail on a netlist with one scan input left open.
+scan-shift-fails: $(CHECK_NETLIST) $(SCAN) scripts/scan_shift.sh tb/scan/scan_shift_tb.sv
+	awk '/\.SCD\(/ && ++count == 1000 { sub(/\.SCD\([^)]*\)* *\)/, ".SCD()") } { print }' $(CHECK_NETLIST) > $(CHECKS_DIR)/link_cut.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/link_cut.v
+	scripts/scan_shift.sh $(CHECKS_DIR)/link_cut.v $(CHAINS_REPORT) $(CHECKS_DIR)/link_cut.f
+	! $(call simulate,scan_shift_tb,$(CHECKS_DIR)/link_cut.f,$(CHECKS_DIR)/link_cut.log)
+	grep '^SCAN SHIFT FAIL' $(CHECKS_DIR)/link_cut.log
+
+# Control outputs known after reset, in the RTL with the SRAMs from X
+xcheck: $(RTL_FILES) scripts/xcheck.f tb/xcheck/xcheck_tb.sv
+	mkdir -p $(CHECKS_DIR)
+	$(call simulate,xcheck_tb,scripts/xcheck.f,$(CHECKS_DIR)/xcheck.log,$(RTL_FILES)) || (tail -20 $(CHECKS_DIR)/xcheck.log; exit 1)
+	grep '^XCHECK\|cycles after reset' $(CHECKS_DIR)/xcheck.log
+	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck.log
+
+# The check must fail on a register port whose bvalid has no reset.
+xcheck-fails: $(RTL_FILES) scripts/xcheck.f tb/xcheck/xcheck_tb.sv
+	mkdir -p $(CHECKS_DIR)/bvalid_unreset
+	sed "0,/s_axil_bvalid <= 1'b0;/{//d}" rtl/oshun_regs.sv > $(CHECKS_DIR)/bvalid_unreset/oshun_regs.sv
+	! cmp -s rtl/oshun_regs.sv $(CHECKS_DIR)/bvalid_unreset/oshun_regs.sv
+	! $(call simulate,xcheck_tb,scripts/xcheck.f,$(CHECKS_DIR)/bvalid_unreset.log,$(filter-out rtl/oshun_regs.sv,$(RTL_FILES)) $(CHECKS_DIR)/bvalid_unreset/oshun_regs.sv)
+	grep '^XCHECK FAIL' $(CHECKS_DIR)/bvalid_unreset.log
