@@ -40,7 +40,9 @@
       "+test=planner",
       "+test=bist",
       "+test=block256",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=slow_source",
+      "+test=plan_edges"
     ]
   },
   "spec": "doc/plan.rst",

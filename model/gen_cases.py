@@ -7,7 +7,7 @@ import os
 import sys
 
 from oshun_model import (ADDR_CARRIER, ADDR_CONFIG, ADDR_CTRL, ADDR_ID, ADDR_LINE, ADDR_PLAN_INFO,
-                         ADDR_STATUS, BINS, CTRL_BIST_START, CTRL_COMMIT, CTRL_PLAN_START, LINES,
+                         ADDR_STATUS, BINS, CARRIERS, CTRL_BIST_START, CTRL_COMMIT, CTRL_PLAN_START, LINES,
                          ModelError, OshunCpd, STATUS_BIST_BUSY, STATUS_BIST_DONE, STATUS_BIST_FAIL,
                          STATUS_BIST_REFUSED, STATUS_COMMIT_PENDING, STATUS_LOOP_ENABLED,
                          STATUS_PLAN_BUSY, STATUS_PLAN_DONE, STATUS_PLAN_REFUSED, STATUS_UPDATE_COUNT,
@@ -33,6 +33,9 @@ OP_CTL_END = 0x1F
 
 VALID = 1 << 31
 
+# Expected word: the output may be lost at a core reset and is not checked
+LOST = 1 << 8
+
 # Estimates for the cycle count and for keeping host actions away from block ends.
 # An AXI4-Lite access is taken as at most 16 clk cycles, so at most 8 samples pass during it.
 AXI_CYCLES = 16
@@ -50,6 +53,16 @@ QAM_PLAN = [228 + 24 * n for n in range(64)]
 MIXED_PLAN = ([221, 245, 269, 309, 333]
               + [485 + 24 * n for n in range(25)]
               + [2220 + 24 * n for n in range(34)])
+
+# Analog visual carriers of channels 2 to 6 and 14 to 23, their aural carriers 4.5 MHz
+# above, and QAM carriers from 555 MHz
+ANALOG_VISUAL = [221, 245, 269, 309, 333] + [485 + 24 * n for n in range(10)]
+ANALOG_PLAN = ANALOG_VISUAL + [code + 18 for code in ANALOG_VISUAL] + [2220 + 24 * n for n in range(34)]
+
+# Five carriers in the table slots given, three of them inside or below the return band.
+# Sums, differences and third-order beats fall on codes 19, 20, 260 and 261, on the band
+# edges and just outside them, and fewer than 32 lines are listed.
+SPARSE_PLAN = [(5, 601), (22, 280), (37, 130), (58, 19), (63, 38)]
 
 
 def config_word(enable, block_periods, fold_shift, step_shift):
@@ -76,6 +89,7 @@ class Case:
         self.stream = []
         self.control = []
         self.expected = []
+        self.outputs = []
         self.residuals = []
         self.labels = []
         self.edges = []
@@ -111,6 +125,7 @@ class Case:
             self.sample_words.append(len(self.stream))
             self.stream.append([OP_SAMPLE, gap, tdata])
             self.expected.append(word(0, label, output))
+            self.outputs.append(output)
             self.residuals.append(unpack_sample(output))
             self.labels.append(label)
             self.edges.append(self.edge)
@@ -182,6 +197,26 @@ class Case:
         self.control.append(word(OP_CORE_RESET, cycles, 0))
         self.model.core_reset()
         self._hold_time(cycles + 4)
+
+    def core_reset_in_traffic(self, cycles):
+        """Core reset with the stream running, right after the group's sample count.
+
+        The pin falls at the acceptance of the last sample, so the reset takes effect two
+        edges later. The next sample is offered on that edge and is still accepted. Neither
+        sample gives an output beat, and the sample after them waits for the reset to end.
+        """
+        if self.held:
+            raise ModelError("core reset in traffic while the stream is held")
+        self.next_gap = 2
+        self.run_to(self.samples + 1)
+        for index in (self.samples - 2, self.samples - 1):
+            self.expected[index] = word(0, self.labels[index] | LOST, self.outputs[index])
+        self.control.append(word(OP_CORE_RESET, cycles, 0))
+        self.model.core_reset()
+        self.timing_known = False
+        self.edge += cycles + 4
+        self.cycles += cycles + 4
+        self._span(2)
 
     def register_reset(self, cycles):
         self.control.append(word(OP_REG_RESET, cycles, 0))
@@ -332,10 +367,26 @@ def case_reset_core():
     case.at(8191 + 700)
     case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED)
 
+    # Core reset in the synthesis pass of update 2, with samples and outputs in flight
+    restart = 12287 + 1500
+    case.at(restart)
+    case.stall_ignore(True)
+    case.core_reset_in_traffic(6)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.at(restart + 8)
+    case.stall_ignore(False)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED)
+
+    # Forced commit, then update 1 from the first whole block after the reset
+    first = restart + 1
+    case.at(first + 4096 + 300)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+
     # Quiet stream, core reset, then a sample and a core-side read in the first cycle after it
-    case.run_to(15000)
+    quiet = first + 8192 + 2500
+    case.run_to(quiet)
     case.sync(2, gap=0)
-    case.at(15000)
+    case.at(quiet)
     case.wait_cycles(8)
     case.stall_ignore(True)
     case.core_reset(20)
@@ -343,13 +394,13 @@ def case_reset_core():
     case.read(ADDR_STATUS, 0xFFFFFFFF)
     case.read(ADDR_LINE)
     case.read(ADDR_CONFIG)
-    case.at(15001)
+    case.at(quiet + 1)
     case.stall_ignore(False)
 
     # Forced commit reloads the surviving list
-    case.at(15000 + 4095 + 300)
+    case.at(quiet + 4095 + 300)
     case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
-    case.run_to(15000 + 8191 + 2600)
+    case.run_to(quiet + 8191 + 2600)
     case.end()
     return case
 
@@ -491,6 +542,64 @@ def case_planner():
     return case
 
 
+def check_plan(case, listed):
+    case.read(ADDR_PLAN_INFO)
+    for index in range(LINES):
+        mask = 0xFFFFFFFF if index < len(listed) else VALID
+        case.read(ADDR_LINE + 4 * index, mask)
+
+
+def case_plan_edges():
+    sparse_codes = [code for _, code in SPARSE_PLAN]
+    listed, _, _ = plan_codes(sparse_codes)
+    if len(listed) >= LINES:
+        raise ModelError("sparse plan lists %d lines" % len(listed))
+    dense_invalid = (9, 10, 40, 52)
+    dense_codes = [code for index, code in enumerate(ANALOG_PLAN) if index not in dense_invalid]
+    dense_listed, dense_second, _ = plan_codes(dense_codes)
+    if dense_second <= LINES:
+        raise ModelError("dense plan marks only %d second-order bins" % dense_second)
+
+    case = Case("plan_edges", LineSignal(CPD_LINES, 4, 6, 110), gaps_64msps(Random64(10)))
+    case.sync(1)
+    case.at(0)
+
+    # Sparse plan, with the dense plan's codes in the invalid slots
+    sparse_slots = dict(SPARSE_PLAN)
+    for index in range(CARRIERS):
+        if index in sparse_slots:
+            case.write(ADDR_CARRIER + 4 * index, VALID | sparse_slots[index])
+        else:
+            case.write(ADDR_CARRIER + 4 * index, ANALOG_PLAN[index])
+    case.write(ADDR_LINE + 4 * 31, VALID | 0x5A)
+    case.write(ADDR_CONFIG, config_word(0, 16, 0, 21))
+    for index in range(CARRIERS):
+        case.read(ADDR_CARRIER + 4 * index)
+
+    case.write(ADDR_CTRL, CTRL_PLAN_START)
+    case.poll(ADDR_STATUS, STATUS_PLAN_DONE, STATUS_PLAN_DONE, PLAN_CYCLES)
+    case.model.plan_complete()
+    check_plan(case, listed)
+    case.mark(1)
+
+    # The first block end commits the list, then the dense plan runs, cut inside the
+    # second-order list
+    case.run_to(4095 + 300)
+    case.sync(2)
+    case.at(4095 + 300)
+    case.read(ADDR_STATUS, STATUS_PLAN_DONE | STATUS_COMMIT_PENDING)
+    for index in range(CARRIERS):
+        case.write(ADDR_CARRIER + 4 * index, (0 if index in dense_invalid else VALID) | ANALOG_PLAN[index])
+    case.write(ADDR_CTRL, CTRL_PLAN_START)
+    case.poll(ADDR_STATUS, STATUS_PLAN_DONE, STATUS_PLAN_DONE, PLAN_CYCLES)
+    case.model.plan_complete()
+    check_plan(case, dense_listed)
+    case.mark(2)
+    case.run_to(4095 + 600)
+    case.end()
+    return case
+
+
 def case_bist():
     bins = plan_bins(QAM_PLAN)[:8]
     case = Case("bist", LineSignal(CPD_LINES, 4, 6, 106), gaps_64msps(Random64(6)))
@@ -562,8 +671,23 @@ def case_saturate():
     return case
 
 
+def case_slow_source():
+    bins = plan_bins(QAM_PLAN)[:8]
+    gaps = gaps_choice(Random64(9), [2, 3, 4, 5, 6, 7, 8, 9])
+    case = Case("slow_source", LineSignal(CPD_LINES, 4, 6, 109), gaps)
+    case.sync(1)
+    case.at(0)
+    write_lines(case, bins)
+    case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+    case.mark(1)
+    case.run_to(8192 + 1100)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_reg, case_config_midpass, case_planner,
-         case_bist, case_block256, case_saturate]
+         case_bist, case_block256, case_saturate, case_slow_source, case_plan_edges]
 
 
 def main():
