@@ -87,3 +87,8 @@ reason = "outside reset pins, synchronized on both edges by a two-flop chain in 
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
 reason = "word-aligned addresses; no register field uses these write-data bits (see the register map of the interface document)"
+
+# A fault in a wrapper's BIST data path must fail the memory BIST run
+[[fault]]
+patch = "tests/faults/bist_data_bit.patch"
+fails = "bench"
