@@ -19,19 +19,34 @@ FLOORPLAN := $(BUILD_DIR)/floorplan/$(DESIGN).odb
 SCAN := $(BUILD_DIR)/scan/$(DESIGN).odb
 PDN := $(BUILD_DIR)/pdn/$(DESIGN).odb
 PLACE := $(BUILD_DIR)/place/$(DESIGN).odb
-CTS_TRIAL := $(BUILD_DIR)/cts_trial/$(DESIGN).odb
-LAYOUT_SCRIPTS := flow/settings.tcl flow/design.tcl $(SDC_FILE)
+CTS := $(BUILD_DIR)/cts/$(DESIGN).odb
+REPAIR := $(BUILD_DIR)/repair/$(DESIGN).odb
+GRT := $(BUILD_DIR)/grt/$(DESIGN).odb
+ROUTE := $(BUILD_DIR)/route/$(DESIGN).odb
+FINAL := $(BUILD_DIR)/final/$(DESIGN).odb
+GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+COMB_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(KIT_DIR)/sg13g2_sram/lef/$(FOLD_MACRO).lef,$(KIT_DIR)/sg13g2_sram/lef/$(COMB_MACRO).lef
+CELL_LAYOUTS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_DIR)/sg13g2_sram/gds/$(FOLD_MACRO).gds,$(KIT_DIR)/sg13g2_sram/gds/$(COMB_MACRO).gds
+LAYOUT_SCRIPTS := flow/settings.tcl flow/design.tcl $(SDC_FILE) $(LAYOUT_HOOK)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts_trial early ci-flow check-floorplan check-floorplan-fails picture
+.PHONY: synth floorplan scan pdn place cts repair grt route final gds power early ci-flow check-floorplan check-floorplan-fails picture picture-final
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
-cts_trial: $(CTS_TRIAL)
+cts: $(CTS)
+repair: $(REPAIR)
+grt: $(GRT)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
 
 # Synthesis
 $(SYNTH): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
@@ -59,10 +74,38 @@ $(PLACE): $(PDN) flow/place.tcl $(LAYOUT_SCRIPTS)
 	$(call layout,flow/place.tcl,$(@D)/place.log) || (tail -20 $(@D)/place.log; exit 1)
 	@cat $(@D)/timing.rpt
 
-$(CTS_TRIAL): $(PLACE) flow/cts_trial.tcl $(LAYOUT_SCRIPTS)
+$(CTS): $(PLACE) flow/cts.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
-	$(call layout,flow/cts_trial.tcl,$(@D)/cts_trial.log) || (tail -20 $(@D)/cts_trial.log; exit 1)
+	$(call layout,flow/cts.tcl,$(@D)/cts.log) || (tail -20 $(@D)/cts.log; exit 1)
 	@cat $(@D)/clock.rpt
+
+$(REPAIR): $(CTS) flow/repair.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/repair.tcl,$(@D)/repair.log) || (tail -20 $(@D)/repair.log; exit 1)
+	@cat $(@D)/timing.rpt
+
+$(GRT): $(REPAIR) flow/grt.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/grt.tcl,$(@D)/grt.log) || (tail -20 $(@D)/grt.log; exit 1)
+	@cat $(@D)/timing.rpt
+
+$(ROUTE): $(GRT) flow/route.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/route.tcl,$(@D)/route.log) || (tail -20 $(@D)/route.log; exit 1)
+	@grep -h 'violations' $(@D)/route.log | tail -1
+
+$(FINAL): $(ROUTE) flow/final.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/final.tcl,$(@D)/final.log) || (tail -20 $(@D)/final.log; exit 1)
+	@cat $(@D)/timing.rpt $(@D)/clock.rpt
+
+# GDS: the routed DEF with the kit's layouts, then density fill
+$(GDS): $(FINAL) flow/gds.py flow/density_fill.py
+	klayout -b -r flow/gds.py -rd design=$(@D)/$(DESIGN).def -rd lefs=$(LEF_FILES) -rd layouts=$(CELL_LAYOUTS) \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out=$(@D)/$(DESIGN).unfilled.gds > $(@D)/gds.log 2>&1 || (tail $(@D)/gds.log; exit 1)
+	klayout -b -r flow/density_fill.py -rd source=$(@D)/$(DESIGN).unfilled.gds -rd out=$@ > $(@D)/density_fill.log 2>&1 \
+	  || (tail $(@D)/density_fill.log; exit 1)
+	@grep -h '^density' $(@D)/density_fill.log
 
 # Checks
 # The flow checks fail on a constraint that matches nothing, an unconstrained
@@ -87,7 +130,26 @@ check-floorplan-fails: $(PLACE)
 	! DEF=$(BUILD_DIR)/place/flipped.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/flipped.log 2>&1
 	grep '^FAIL macros/orient' $(BUILD_DIR)/place/flipped.log
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 picture: $(PLACE)
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def PNG=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
+
+picture-final: $(FINAL)
+	DEF=$(BUILD_DIR)/final/$(DESIGN).def PNG=$(BUILD_DIR)/final/$(DESIGN).png WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
+
+# Static IR drop and the feed points for sign-off
+$(BUILD_DIR)/power/sources.toml: $(FINAL) flow/power.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/power.tcl,$(@D)/power.log) || (tail -20 $(@D)/power.log; exit 1)
+	@grep -h 'Net  \|Percentage drop' $(@D)/power.log
+
+power: $(BUILD_DIR)/power/sources.toml
+
+include scripts/checks.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -20,6 +20,9 @@ proc read_constraints {} {
   read_sdc $sdc_file
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+  }
 }
 
 proc open_netlist {netlist} {
@@ -86,4 +89,61 @@ proc report_slack {file {corners {slow fast}}} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
   close $channel
+}
+
+# Late clock latency of the registers of one clock, which is the slow
+# corner's where both are loaded. Clock gates and the SRAMs are left out,
+# since they are no registers of the tree.
+proc register_latencies {clock} {
+  global fold_macro comb_macro
+  set latencies {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_property $pin instance] ref_name]
+    if {$ref eq "sg13g2_slgcp_1" || $ref in [list $fold_macro $comb_macro]} {
+      continue
+    }
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  return $latencies
+}
+
+proc mean_latency {clock} {
+  set latencies [register_latencies $clock]
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+# Insertion and skew over the registers of both clocks, and each SRAM clock
+# pin against the registers of its wrapper
+proc report_clock_tree {file} {
+  global fold_macro comb_macro insertion_limit skew_limit
+  set report [open $file w]
+  set all {}
+  foreach clock {clk reg_clk} {
+    set latencies [register_latencies $clock]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    puts $report [format "%-8s %5d registers, latency %.3f to %.3f ns, mean %.3f, skew %.3f ns" $clock \
+      [llength $latencies] $low $high [mean_latency $clock] [expr {$high - $low}]]
+    lappend all {*}$latencies
+  }
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  puts $report [format "both     insertion %.3f ns against %.1f (%s), skew %.3f ns against %.1f (%s)" \
+    $high $insertion_limit [expr {$high <= $insertion_limit ? "met" : "missed"}] \
+    [expr {$high - $low}] $skew_limit [expr {$high - $low <= $skew_limit ? "met" : "missed"}]]
+  foreach macro [get_cells -hierarchical -filter "ref_name == $fold_macro || ref_name == $comb_macro"] {
+    set name [get_full_name $macro]
+    set wrapper [string range $name 0 [string last . $name]-1]
+    set latencies {}
+    foreach pin [get_pins -hierarchical $wrapper.*/CLK] {
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_sequential] && [get_property $inst ref_name] ne "sg13g2_slgcp_1"} {
+        lappend latencies [get_property $pin arrival_max_rise]
+      }
+    }
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    puts $report [format "%-40s A_CLK %.3f ns, wrapper registers %.3f to %.3f ns" $name $arrival \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+  }
+  close $report
 }

@@ -7,6 +7,11 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+# buffer_ports leaves out the inputs under case analysis, and sign-off wants
+# a buffer behind every port.
+foreach name $case_ports {
+  insert_buffer -net $name -buffer_cell $port_buffer -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
 # Limits keep a tenth in hand, since legalization still moves cells.
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -22,7 +22,11 @@ set corner_libs [dict create \
   fast [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${fold_macro}_fast_1p32V_m55C.lib \
-    $kit/sg13g2_sram/lib/${comb_macro}_fast_1p32V_m55C.lib]]
+    $kit/sg13g2_sram/lib/${comb_macro}_fast_1p32V_m55C.lib] \
+  typ [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${fold_macro}_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${comb_macro}_typ_1p20V_25C.lib]]
 set sdc_file constraints/oshun_cpd.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
@@ -79,11 +83,38 @@ set macro_strap_pitch 25.2
 # Placement
 set place_density 0.60
 set port_buffer sg13g2_buf_4
+set case_ports {test_mode}
 
 # Clock tree
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set clock_chain_buffer sg13g2_buf_2
+set clock_chain_step 0.1
+set clock_chain_pitch 5.0
+set sram_clock_advance 0.8
 set insertion_limit 2.7
 set skew_limit 0.6
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Global route
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Power
+# The chip's TopMetal2 straps cross the macro horizontally, one of each net in
+# every 100 um of height, and feed the TopMetal1 straps where they cross.
+set supply_voltage 1.2
+set feed_pitch 100.0
+set feed_offsets {VDD 50.0 VSS 100.0}
+set feed_size 2.0
+
