@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Continuous-integration steps, each counted, with a closing tally
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Reference model and generated cases
+step model-self-test python3 model/oshun_model.py --self-test
+step cases-current python3 model/gen_cases.py --check
+
+# Sign-off function checks on the RTL and bench
+step signoff-function signoff run signoff/oshun_cpd.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+
+# Flow through global placement and its checks
+step flow make ci-flow
+step equivalence make equiv
+step equivalence-fails make equiv-fails
+step signoff-early make early
+step floorplan make check-floorplan
+step floorplan-fails make check-floorplan-fails
+step scan-shift make scan-shift
+step scan-shift-fails make scan-shift-fails
+step reset-xcheck make xcheck
+step reset-xcheck-fails make xcheck-fails
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
