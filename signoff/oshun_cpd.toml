@@ -1,5 +1,5 @@
 # oshun-cpd flat hard macro: implementation side of the sign-off configuration
-include = "signoff/oshun_cpd.limits.toml"
+include = ["signoff/oshun_cpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
