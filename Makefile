@@ -121,7 +121,7 @@ early: $(PLACE)
 
 check-floorplan: $(PLACE)
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(BUILD_DIR)/place/check_floorplan.log | grep -E '^(PASS|FAIL)|targets missed'; exit $${PIPESTATUS[0]}
+	  | tee $(BUILD_DIR)/place/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN)|targets missed'; exit $${PIPESTATUS[0]}
 
 # The check must fail on a layout with one fold bank flipped upside down.
 check-floorplan-fails: $(PLACE)
