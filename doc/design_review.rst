@@ -5,8 +5,7 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second review later read the plan and the requirements again. Each row is a fault shown with a concrete case, and
 the specification was changed for every fix listed. Rows DR-1 to DR-10 come
-from the first review and SR-1 to SR-4 from the second. A status of planned
-means that the covering test or run has not been run yet.
+from the first review and SR-1 to SR-4 from the second. The status names the result of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,7 @@ means that the covering test or run has not been run yet.
        sets one.
      - bench runs workload, reset_core and bist, checked from the first sample,
        and the gate-level workload from random memory contents
-     - planned
+     - bench passed; gate-level runs from random starts passed in the sign-off gate simulation
    * - DR-2
      - At 64 MS/s most gaps are two cycles, so any fixed read-to-write distance
        on the single-port fold bank collides with some gap pattern.
@@ -38,7 +37,7 @@ means that the covering test or run has not been run yet.
        corrected in SR-4).
      - bench run workload with long runs of two- and three-cycle gaps, and the
        fold unit's assertion against a read and a write on one edge
-     - planned
+     - passed
    * - DR-3
      - The swap followed the write of bin 255, so a register added during
        closure moved it, and the residual lost bit-exactness against the model.
@@ -48,7 +47,7 @@ means that the covering test or run has not been run yet.
        The model applies the same rules.
      - bench run workload, bit-exact across many swaps, and its measured update
        latency
-     - planned
+     - passed, update latency 4,168 cycles
    * - DR-4
      - Folding is continuous, so half of each block at B = 16 is folded
        against the old comb, and at unity gain the residual rings.
@@ -58,7 +57,7 @@ means that the covering test or run has not been run yet.
        recommends step_shift 20 with fold_shift = log2(B) - 4.
      - model convergence run at B = 16 and B = 256, and bench runs workload
        (B = 16) and block256
-     - model run, matching the specification, and bench planned
+     - model run and bench runs passed
    * - DR-5
      - Settings or a line written in mid-block or mid-update reach a running
        pass, and a register-domain reset in mid-update changes the shifts for
@@ -69,7 +68,7 @@ means that the covering test or run has not been run yet.
        on both edges.
      - bench runs config_midpass and reset_reg, bit-exact against the model
        with the commit block
-     - planned
+     - passed
    * - DR-6
      - A core reset alone erased the line list held in the lanes, and
        cancellation was lost with nothing to tell the host.
@@ -78,7 +77,7 @@ means that the covering test or run has not been run yet.
        first block end after a core reset commits and reloads it.
      - bench run reset_core, in mid-traffic and with an access in the first
        cycle after the reset ends
-     - planned
+     - passed, also with a reset during a synthesis pass
    * - DR-7
      - BIST started during traffic lets the fold read-ahead drive A_MEN in the
        cycle before A_BIST_EN rises, and BIST data is subtracted from live
@@ -89,7 +88,7 @@ means that the covering test or run has not been run yet.
        the comb cleared and the fold restarted at its end.
      - bench run bist (refused while enabled, passes on all four macros, a
        planted wrapper fault fails it) and the SRAM wrapper guard assertion
-     - planned
+     - passed, and the planted wrapper fault fails the bist run
    * - DR-8
      - The sizing rule could pick three lanes, which need 5,760 cycles per
        update against the 4,224 that the tracking loop allows.
@@ -97,7 +96,7 @@ means that the covering test or run has not been run yet.
      - LANES is 4 or 5 only, and the unit estimates sum to 32,200 cells.
      - first-synthesis cell count in runs/, and the workload's update latency
        against 4,224
-     - planned
+     - four lanes at 43,500 cells (five: 50,050); latency passed
    * - DR-9
      - The synthesis banks need 873 um, more than the eastern half of the core,
        and with the lanes centred the southwest strip reaches 66% density.
@@ -107,7 +106,7 @@ means that the covering test or run has not been run yet.
        southwest group gets a region at 46%.
      - floorplan check script, and the density and congestion of the first
        placement in runs/
-     - planned
+     - floorplan check passed
    * - DR-10
      - Hold into the SRAMs (about 1.1 ns on A_DIN and 0.85 ns on A_ADDR at the
        slow corner) needs two or three delay cells on each of 384 pins, which
@@ -116,7 +115,7 @@ means that the covering test or run has not been run yet.
      - SRAM clock pins arrive no later than their wrapper registers, and about
        1,000 hold buffers near the pin edges are budgeted.
      - hold at both corners in the first full sign-off run
-     - planned
+     - hold met at every corner after routing (sign-off timing check)
    * - SR-1
      - Paths between clk and reg_clk were timed with both pins ideally aligned.
        A 200 ps misalignment on the chip fails hold by up to 150 ps, and the
@@ -127,7 +126,7 @@ means that the covering test or run has not been run yet.
        give the chip the same limit.
      - timing with the inter-clock uncertainty at both corners in the first
        full sign-off run
-     - planned
+     - met at both corners after routing (sign-off timing check)
    * - SR-2
      - An asynchronous assertion of rst_n clears the planner's write flops at
        different times inside the setup window of the register domain, which
@@ -137,7 +136,7 @@ means that the covering test or run has not been run yet.
        core flops clear on one clk edge.
      - bench run reset_core, which still needs a core reset during the
        planner's list write, and the reset crossing check of the sign-off run
-     - planned
+     - reset crossing check passed; the directed test during a planner write is still open
    * - SR-3
      - A block end in the middle of 32 list writes commits a mix of new and old
        lines, where one bin entered twice doubles its loop gain, and B and
@@ -147,7 +146,7 @@ means that the covering test or run has not been run yet.
        write or by the planner when done, and setting writes are refused while
        it is pending.
      - bench runs config_midpass, planner and saturate
-     - planned
+     - passed
    * - SR-4
      - With a two-cycle gap, a read of bin k + 1 issued after the write of bin
        k returns its data one edge too late for the write of bin k + 1.
@@ -155,4 +154,4 @@ means that the covering test or run has not been run yet.
      - Read bin k + 2 instead, which gives three edges from read to write, and
        skip reads whose data would land in a first period.
      - bench run workload with two-cycle gaps, and the fold unit's assertion
-     - planned
+     - passed

@@ -76,6 +76,7 @@ fills = [
     ("TopMetal1", (126, 0), [(126, 0, 3.2)], None, grid(5.0, 8.0), 3.0),
 ]
 fill_datatype = 22
+manufacturing_grid = 0.005
 
 # Only the shapes near the area that may take fill are read, which keeps the
 # SRAMs' and the cells' own layouts out of the work where they are excluded.
@@ -90,8 +91,13 @@ for name, (number, datatype), keepouts, excluded, pattern, least_width in fills:
         else:
             keep = merged(keep_number, keep_datatype, free.sized(units(clearance) + 1))
         free -= keep.sized(units(clearance))
+    # The sizing keeps right-angled corners square. Cut corners put fill
+    # vertices off the kit's 5 nm grid, which its offgrid table counts.
     half = units(least_width / 2)
-    added = (free & pattern).sized(-half, -half, 0).sized(half, half, 0) & free
+    added = ((free & pattern).sized(-half).sized(half) & free).rectilinear()
+    off_grid = added.grid_check(units(manufacturing_grid), units(manufacturing_grid)).count()
+    if off_grid:
+        raise RuntimeError(f"{name} fill has {off_grid} vertices off the {manufacturing_grid} um grid")
     top.shapes(layout.layer(number, fill_datatype)).insert(added)
     print(f"density {name:9s} {100 * drawn.area() / die_area:5.1f} % drawn, "
           f"{100 * (drawn.area() + added.area()) / die_area:5.1f} % with fill ({added.count()} shapes)", flush=True)

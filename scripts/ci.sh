@@ -27,7 +27,7 @@ step model-self-test python3 model/oshun_model.py --self-test
 step cases-current python3 model/gen_cases.py --check
 
 # Sign-off function checks on the RTL and bench
-step signoff-function signoff run signoff/oshun_cpd.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+step signoff-function signoff run signoff/oshun_cpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
 # Flow through global placement and its checks
 step flow make ci-flow
