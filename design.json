@@ -42,7 +42,8 @@
       "+test=block256",
       "+test=saturate",
       "+test=slow_source",
-      "+test=plan_edges"
+      "+test=plan_edges",
+      "+test=reset_planner"
     ]
   },
   "spec": "doc/plan.rst",

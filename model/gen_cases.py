@@ -24,6 +24,7 @@ OP_WAIT_SAMPLES = 0x10
 OP_WAIT_CYCLES = 0x11
 OP_WRITE = 0x12
 OP_READ = 0x13
+OP_READ_EITHER = 0x14
 OP_POLL = 0x15
 OP_CORE_RESET = 0x16
 OP_REG_RESET = 0x17
@@ -43,6 +44,8 @@ AXI_SAMPLES = 8
 WINDOW_BEFORE = 32
 WINDOW_AFTER = 64
 PLAN_CYCLES = 50000
+# From PLAN_START to the middle of MIXED_PLAN's list writes (45,772 to 46,071 cycles)
+RESET_IN_LIST_WRITE = 45900
 BIST_CYCLES = 10400
 END_CYCLES = 64
 
@@ -173,6 +176,21 @@ class Case:
         self._span(AXI_SAMPLES)
         self._hold_time(AXI_CYCLES)
         return data
+
+    def read_known(self, address, value, mask=0xFFFFFFFF):
+        """Read of a value that the case knows and the model does not track."""
+        self.control.append(word(OP_READ, address, value & mask))
+        self.control.append(word(0, 0, mask))
+        self._span(AXI_SAMPLES)
+        self._hold_time(AXI_CYCLES)
+
+    def read_either(self, address, first, second, mask=0xFFFFFFFF):
+        """Read that passes on either of two values; the model is not asked."""
+        self.control.append(word(OP_READ_EITHER, address, first & mask))
+        self.control.append(word(0, 0, mask))
+        self.control.append(word(0, 0, second & mask))
+        self._span(AXI_SAMPLES)
+        self._hold_time(AXI_CYCLES)
 
     def poll(self, address, mask, value, cycles):
         self.control.append(word(OP_POLL, address, value))
@@ -549,6 +567,48 @@ def check_plan(case, listed):
         case.read(ADDR_LINE + 4 * index, mask)
 
 
+def case_reset_planner():
+    """Core reset while the planner writes the master line list.
+
+    The reset lands in the middle of the 32 list writes, about 45,900 cycles after
+    PLAN_START for this plan. Every entry must then hold either its old value or the
+    planner's, the first entry the planner's and the last the old one. A second run
+    afterwards lists the plan completely.
+    """
+    plan = MIXED_PLAN
+    listed, _, _ = plan_codes(plan)
+    planned = [VALID | code_to_bin(code) for code in listed] + [0] * (LINES - len(listed))
+    old = [VALID | (37 * index + 11) % BINS for index in range(LINES)]
+    case = Case("reset_planner", LineSignal([(code_to_bin(listed[0]), 200, 30)], 4, 6, 107),
+                gaps_64msps(Random64(11)))
+    case.sync(1)
+    case.at(0)
+    for index, code in enumerate(plan):
+        case.write(ADDR_CARRIER + 4 * index, VALID | code)
+    for index in range(LINES):
+        case.write(ADDR_LINE + 4 * index, old[index])
+    case.write(ADDR_CTRL, CTRL_PLAN_START)
+    case.wait_cycles(RESET_IN_LIST_WRITE)
+    case.core_reset(20)
+
+    # Each entry is whole, and the reset fell inside the list writes
+    case.read_known(ADDR_LINE, planned[0])
+    for index in range(1, LINES - 1):
+        case.read_either(ADDR_LINE + 4 * index, old[index], planned[index])
+    case.read_known(ADDR_LINE + 4 * (LINES - 1), old[LINES - 1])
+    case.read_known(ADDR_STATUS, 0, STATUS_PLAN_BUSY | STATUS_PLAN_DONE | STATUS_COMMIT_PENDING)
+
+    # A whole run after the reset
+    case.write(ADDR_CTRL, CTRL_PLAN_START)
+    case.poll(ADDR_STATUS, STATUS_PLAN_DONE, STATUS_PLAN_DONE, PLAN_CYCLES)
+    case.model.plan_complete()
+    check_plan(case, listed)
+    case.mark(1)
+    case.at(64)
+    case.end()
+    return case
+
+
 def case_plan_edges():
     sparse_codes = [code for _, code in SPARSE_PLAN]
     listed, _, _ = plan_codes(sparse_codes)
@@ -687,7 +747,7 @@ def case_slow_source():
 
 
 CASES = [case_workload, case_reset_core, case_reset_reg, case_config_midpass, case_planner,
-         case_bist, case_block256, case_saturate, case_slow_source, case_plan_edges]
+         case_bist, case_block256, case_saturate, case_slow_source, case_plan_edges, case_reset_planner]
 
 
 def main():
