@@ -577,10 +577,10 @@ Clock insertion
 ---------------
 
 The clock pin is at the southwest corner, and most flip-flops sit in the lanes,
-whose centre is about 940 um east and 630 um north of it. A trunk on wide Metal4
-and Metal5 wires runs from the pin to the centre before the tree branches. Over
-1.6 mm a 0.8 um Metal5 wire has about 200 ohm and 0.25 pF, an RC delay of about
-25 ps, so the trunk costs only its two or three buffers.
+whose centre is about 940 um east and 630 um north of it. The estimate below
+assumes a trunk of buffers from the pin to the centre before the tree
+branches. Over 1.6 mm a 0.8 um Metal5 wire has about 200 ohm and 0.25 pF, an RC
+delay of about 25 ps, so the trunk costs only its two or three buffers.
 
 .. list-table:: Insertion delay at the slow corner (estimate)
    :header-rows: 1
@@ -607,6 +607,17 @@ and Metal5 wires runs from the pin to the centre before the tree branches. Over
 
 Both trees are built to one target insertion delay, so the skew over all
 registers of both clocks stays within 0.6 ns.
+
+The routed trees differ from this estimate in three ways, each found from a
+run (runs/r06_clock_tree_and_route.rst). The placement regions are removed
+before the tree is built, because the legalizer otherwise pushes every tree
+buffer out of the regions and away from its sinks. The register clock's tree
+is short, since its flops sit beside the pin, so a chain of buffers at the
+reg_clk pin brings its mean latency to that of clk. And the SRAM clock pins are
+built about 0.8 ns ahead of their wrapper registers, which leaves most of the
+SRAM input hold to the tree instead of to hold buffers. A trunk on Metal4 and
+Metal5 with a double-width rule changed insertion by under 15 ps, because the
+tree's delay lies in its buffers, so the flow does not use one.
 
 Update latency
 --------------

@@ -1,0 +1,83 @@
+Runs
+====
+
+One row per run that decided something, newest last. Slacks are at the slow
+corner for setup and the worst corner for hold, in ns. Area is the standard
+cell area in um2 without the SRAMs (the SRAMs add 240,677 um2). A dash marks
+a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - efa2505
+     - synthesis
+     - -1.189 (estimate)
+     - -949.0 (estimate)
+     - -
+     - -
+     - -
+     - 672,926
+   * - r02_first_placement
+     - efa2505
+     - placement
+     - +0.210
+     - 0.000
+     - -0.525 (before the tree)
+     - -
+     - -
+     - 826,254
+   * - r03_trial_clock_tree
+     - efa2505
+     - trial clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r04_first_bench
+     - 66f904f
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r05_mutant_survivors
+     - b4c1bbf
+     - RTL mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r06_clock_tree_and_route
+     - 2ff758b
+     - routed, filled GDS
+     - +0.716
+     - 0.000
+     - +0.057
+     - 0
+     - 0 (router)
+     - 856,302
+   * - r07_first_signoff
+     - 41c4bf7
+     - whole sign-off
+     - +0.716
+     - 0.000
+     - +0.057
+     - 0
+     - fill rules and TM2.c
+     - 856,302
