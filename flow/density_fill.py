@@ -63,17 +63,18 @@ def grid(size, pitch):
 # pieces narrower than the least width go. Open areas take the squares' share
 # of the area, below the kit's upper limits (60 % of the die, 75 % of any
 # window), and narrow gaps between wires still take their strips. Metal fill
-# may be at most 5 um wide (MFil.a2) and TopMetal1 fill 10 um (TM1Fil.a1).
+# is 1 um to 5 um wide with 0.42 um between pieces (MxFil.a1, a2 and b), and
+# TopMetal1 fill at least 5 um and at most 10 um (TM1Fil.a, a1).
 # Activ fill keeps 1.1 um from Cont and GatPoly and 1 um from NWell.
-metal_grid = grid(1.6, 2.0)
+metal_grid = grid(1.6, 2.1)
 fills = [
     ("Activ", (1, 0), [(1, 0, 0.5), (6, 0, 1.2), (5, 0, 1.2), (31, 0, 1.1), (26, 0, 1.1)], cells, grid(3.4, 4.4), 1.0),
-    ("Metal1", (8, 0), [(8, 0, 0.5)], macros, metal_grid, 0.5),
-    ("Metal2", (10, 0), [(10, 0, 0.5)], macros, metal_grid, 0.5),
-    ("Metal3", (30, 0), [(30, 0, 0.5)], macros, metal_grid, 0.5),
-    ("Metal4", (50, 0), [(50, 0, 0.5)], macros, metal_grid, 0.5),
-    ("Metal5", (67, 0), [(67, 0, 0.5)], None, metal_grid, 0.5),
-    ("TopMetal1", (126, 0), [(126, 0, 3.2)], None, grid(5.0, 8.0), 3.0),
+    ("Metal1", (8, 0), [(8, 0, 0.5)], macros, metal_grid, 1.0),
+    ("Metal2", (10, 0), [(10, 0, 0.5)], macros, metal_grid, 1.0),
+    ("Metal3", (30, 0), [(30, 0, 0.5)], macros, metal_grid, 1.0),
+    ("Metal4", (50, 0), [(50, 0, 0.5)], macros, metal_grid, 1.0),
+    ("Metal5", (67, 0), [(67, 0, 0.5)], None, metal_grid, 1.0),
+    ("TopMetal1", (126, 0), [(126, 0, 3.2)], None, grid(5.0, 8.0), 5.0),
 ]
 fill_datatype = 22
 manufacturing_grid = 0.005
