@@ -74,9 +74,11 @@ fills = [
     ("Metal3", (30, 0), [(30, 0, 0.5)], macros, metal_grid, 1.0),
     ("Metal4", (50, 0), [(50, 0, 0.5)], macros, metal_grid, 1.0),
     ("Metal5", (67, 0), [(67, 0, 0.5)], None, metal_grid, 1.0),
-    ("TopMetal1", (126, 0), [(126, 0, 3.2)], None, grid(5.0, 8.0), 5.0),
+    ("TopMetal1", (126, 0), [(126, 0, 3.2)], None, grid(6.0, 9.0), 5.0),
 ]
 fill_datatype = 22
+filler_space = 0.45
+shift = {"Metal1": 1.05, "Metal2": 1.05, "Metal3": 1.05, "Metal4": 1.05, "Metal5": 1.05}
 manufacturing_grid = 0.005
 
 # Only the shapes near the area that may take fill are read, which keeps the
@@ -94,8 +96,18 @@ for name, (number, datatype), keepouts, excluded, pattern, least_width in fills:
         free -= keep.sized(units(clearance))
     # The sizing keeps right-angled corners square. Cut corners put fill
     # vertices off the kit's 5 nm grid, which its offgrid table counts.
-    half = units(least_width / 2)
+    # One database unit less than half the least width keeps pieces of exactly
+    # the least width, which TopMetal1 needs.
+    half = units(least_width / 2) - 1
     added = ((free & pattern).sized(-half).sized(half) & free).rectilinear()
+
+    # A second grid, shifted by half a pitch, fills what the first left between
+    # the wires, at the filler spacing from the first grid's pieces. TopMetal1
+    # fill needs 3 um between pieces (TM1Fil.b), which its grid already keeps.
+    if name in shift:
+        rest = free - added.sized(units(filler_space))
+        shifted = pattern.moved(units(shift[name]), units(shift[name]))
+        added += ((rest & shifted).sized(-half).sized(half) & rest).rectilinear()
     off_grid = added.grid_check(units(manufacturing_grid), units(manufacturing_grid)).count()
     if off_grid:
         raise RuntimeError(f"{name} fill has {off_grid} vertices off the {manufacturing_grid} um grid")
