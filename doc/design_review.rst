@@ -134,9 +134,9 @@ from the first review and SR-1 to SR-4 from the second. The status names the res
      - high
      - rst_n is synchronized on clk in assertion as well as release, so all
        core flops clear on one clk edge.
-     - bench run reset_core, which still needs a core reset during the
-       planner's list write, and the reset crossing check of the sign-off run
-     - reset crossing check passed; the directed test during a planner write is still open
+     - bench run reset_planner, a core reset in the middle of the planner's
+       list writes, and the reset crossing check of the sign-off run
+     - passed
    * - SR-3
      - A block end in the middle of 32 list writes commits a mix of new and old
        lines, where one bin entered twice doubles its loop gain, and B and
