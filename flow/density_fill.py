@@ -108,6 +108,11 @@ for name, (number, datatype), keepouts, excluded, pattern, least_width in fills:
         rest = free - added.sized(units(filler_space))
         shifted = pattern.moved(units(shift[name]), units(shift[name]))
         added += ((rest & shifted).sized(-half).sized(half) & rest).rectilinear()
+
+    # An L-shaped piece can still be narrower than the least width across its
+    # inner corner, so pieces that fail the width check go whole.
+    narrow = added.width_check(units(least_width)).polygons()
+    added -= added.interacting(narrow)
     off_grid = added.grid_check(units(manufacturing_grid), units(manufacturing_grid)).count()
     if off_grid:
         raise RuntimeError(f"{name} fill has {off_grid} vertices off the {manufacturing_grid} um grid")
