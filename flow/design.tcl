@@ -91,6 +91,18 @@ proc report_slack {file {corners {slow fast}}} {
   close $channel
 }
 
+# Recovery and removal, the timing of the reset trees
+proc report_reset_timing {file {corners {slow fast}}} {
+  set channel [open $file w]
+  foreach corner $corners {
+    set recovery [find_timing_paths -path_group asynchronous -path_delay max -corner $corner]
+    set removal [find_timing_paths -path_group asynchronous -path_delay min -corner $corner]
+    puts $channel [format "%-4s recovery %8.3f ns worst, removal %8.3f ns worst" $corner \
+      [get_property $recovery slack] [get_property $removal slack]]
+  }
+  close $channel
+}
+
 # Late clock latency of the registers of one clock, which is the slow
 # corner's where both are loaded. Clock gates and the SRAMs are left out,
 # since they are no registers of the tree.

@@ -19,6 +19,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$design.spef
 read_spef $build/final/$design.spef
 report_slack $build/final/timing.rpt
+report_reset_timing $build/final/reset.rpt
 report_clock_tree $build/final/clock.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -corner slow > $build/final/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -corner fast > $build/final/hold.rpt

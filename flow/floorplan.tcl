@@ -52,21 +52,21 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 1.2 times as wide as high. Margins and core sides are whole
-# sites and rows, and the die is solved so that the core holds the area at
-# the starting utilization.
+# The outline was fixed at RTL freeze (derivation in the specification,
+# section Floorplan). Margins are whole sites and rows, and the die must hold
+# a whole number of both inside them.
 set site_width [microns [[$db findMaster sg13g2_inv_1] getWidth]]
 set row_height [microns [[$db findMaster sg13g2_inv_1] getHeight]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
-set b [expr {2.0 * $margin_x + 2.0 * $aspect_ratio * $margin_y}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
-set core_width [expr {round(($aspect_ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error [format "core side %.2f um is not a whole number of %.2f um steps" $length $step]
+  }
+}
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
@@ -345,7 +345,8 @@ set report [open $build/floorplan/floorplan.rpt w]
 puts $report [format "die %.2f x %.2f um, aspect ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "core %.2f x %.2f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "standard cells %.0f um2, scan twins %.0f um2 more, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts $report [format "utilization %.1f %%" [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "starting utilization %.2f %% of the netlist against %.0f %%" \
+  [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $core_utilization}]]
 foreach inst $macros {
   set box [$inst getBBox]
   puts $report [format "%-40s %-32s %-3s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \

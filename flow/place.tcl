@@ -3,6 +3,18 @@ source flow/design.tcl
 
 open_stage pdn
 
+# Reset and scan enable trees
+# Left to repair, these nets became chains of buffers (26 stages and 5.5 ns
+# on the core reset at the first placement), so each gets a balanced tree
+# from its synchronizer or port, grouped by the scan stage's placement, which
+# global placement then refines. The trees are marked untouchable, because
+# repair otherwise takes them apart again (it restrung the first one into 20
+# stages).
+source flow/fanout_tree.tcl
+build_fanout_tree [reset_tree_net u_core_reset] core_reset
+build_fanout_tree [reset_tree_net u_reg_reset] reg_reset
+build_fanout_tree [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] scan_enable
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
@@ -12,6 +24,7 @@ buffer_ports -buffer_cell $port_buffer
 foreach name $case_ports {
   insert_buffer -net $name -buffer_cell $port_buffer -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
+
 # Limits keep a tenth in hand, since legalization still moves cells.
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -24,6 +37,7 @@ save_stage place
 
 # Reports
 report_slack $build/place/timing.rpt
+report_reset_timing $build/place/reset.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/place/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/limits.rpt
 report_design_area > $build/place/area.rpt

@@ -20,6 +20,7 @@ save_stage repair
 
 # Reports
 report_slack $build/repair/timing.rpt
+report_reset_timing $build/repair/reset.rpt
 report_clock_tree $build/repair/clock.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -corner slow > $build/repair/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -corner fast > $build/repair/hold.rpt

@@ -98,7 +98,7 @@ foreach flop $flops {
 
 # Chains per clock
 # No chain mixes the two clocks. The split of the chains between them is the
-# one with the least spread of lengths.
+# one with the shortest longest chain, since that sets the shift time.
 set clocks [lsort [dict keys $domains]]
 if {[llength $clocks] != 2} {
   error "expected flops on two clocks, found [llength $clocks]: $clocks"
@@ -111,7 +111,7 @@ for {set chains 1} {$chains < $scan_chains} {incr chains} {
   set lengths [list \
     [expr {ceil(double($first_count) / $chains)}] [expr {floor(double($first_count) / $chains)}] \
     [expr {ceil(double($second_count) / ($scan_chains - $chains))}] [expr {floor(double($second_count) / ($scan_chains - $chains))}]]
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] / [tcl::mathfunc::min {*}$lengths] - 1.0}]
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] * $scan_chains / ($first_count + $second_count) - 1.0}]
   if {$spread < $best_spread} {
     set best_spread $spread
     set chain_count [dict create $first_clock $chains $second_clock [expr {$scan_chains - $chains}]]
@@ -196,7 +196,7 @@ proc drop_unloaded {net} {
 }
 
 set report [open $build/scan/chains.rpt w]
-puts $report [format "split: %s, spread %.1f %%" $chain_count [expr {100.0 * $best_spread}]]
+puts $report [format "split: %s, longest chain %.1f %% over the mean" $chain_count [expr {100.0 * $best_spread}]]
 set index 0
 foreach entry $chains {
   lassign $entry clock chain

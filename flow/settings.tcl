@@ -39,8 +39,10 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp}
 
 # Floorplan
+# The die was solved at RTL freeze from the netlist at 46% starting
+# utilization and 1.2:1, and is fixed from then on.
+set die_size {1654.56 1379.70}
 set core_utilization 0.46
-set aspect_ratio 1.2
 set core_margin 15.0
 set macro_halo 5.0
 set macro_channel 40.0
@@ -83,6 +85,8 @@ set macro_strap_pitch 25.2
 # Placement
 set place_density 0.60
 set port_buffer sg13g2_buf_4
+set fanout_tree_limit 8
+set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set case_ports {test_mode}
 
 # Clock tree
@@ -99,7 +103,9 @@ set skew_limit 0.6
 
 # Timing repair
 set setup_margin 0.05
-set hold_margin 0.1
+# A margin of 0.1 ns at repair left 0.057 ns at sign-off's fast corner after
+# routing and extraction, so repair now keeps 0.15 ns.
+set hold_margin 0.15
 
 # Global route
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

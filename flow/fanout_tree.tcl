@@ -1,0 +1,160 @@
+# Balanced buffer trees for the reset and scan enable nets
+
+# Sinks of a net, looking through the buffers that synthesis or an earlier
+# repair put on it. Returns the sink pins and the buffers passed.
+proc tree_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $sinks $buffers
+}
+
+proc tree_location {object} {
+  set box [[$object getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Splits located pins into a number of compact groups of near-equal size by
+# cutting the longer side of their bounding box in turn.
+proc tree_split {pins count} {
+  if {$count <= 1} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [tree_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [tree_location $pin] $axis] $pin]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  concat [tree_split [lrange $sorted 0 $cut-1] $first] \
+    [tree_split [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+# One buffer at the centre of its loads, driving them
+proc tree_buffer {prefix level loads} {
+  global fanout_tree_buffers tree_count
+  set block [ord::get_db_block]
+  set cell [lindex $fanout_tree_buffers [expr {min($level, [llength $fanout_tree_buffers]) - 1}]]
+  set name "${prefix}_tree_${level}_[incr tree_count($prefix)]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block $name]
+  lappend ::tree_buffers $buffer
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [tree_location $load] x y
+    incr sum_x $x
+    incr sum_y $y
+    $load connect $net
+  }
+  set count [llength $loads]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Level 1 buffers drive the sinks, and every sink sees the same number of
+# buffers.
+proc tree_level {prefix pins level} {
+  global fanout_tree_limit
+  if {$level == 1} {
+    return [tree_buffer $prefix 1 $pins]
+  }
+  set capacity [expr {int(pow($fanout_tree_limit, $level - 1))}]
+  set groups [expr {([llength $pins] + $capacity - 1) / $capacity}]
+  set inputs {}
+  foreach group [tree_split $pins $groups] {
+    lappend inputs [tree_level $prefix $group [expr {$level - 1}]]
+  }
+  tree_buffer $prefix $level $inputs
+}
+
+# Replaces whatever buffering the net has by a balanced tree of at most
+# fanout_tree_limit loads per net, placed at the centres of its groups.
+proc build_fanout_tree {net prefix} {
+  global fanout_tree_limit
+  lassign [tree_sinks $net] sinks buffers
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne $net && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set levels 1
+  while {pow($fanout_tree_limit, $levels) < [llength $sinks]} {
+    incr levels
+  }
+  set ::tree_buffers {}
+  set input [tree_level $prefix $sinks $levels]
+  $input connect $net
+  foreach buffer $::tree_buffers {
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+    $buffer setDoNotTouch 1
+  }
+  puts [format "fanout tree %s: %d sinks, %d levels, replaces %d buffers" $prefix [llength $sinks] $levels [llength $buffers]]
+}
+
+# The net behind a reset synchronizer's test-mode select, which reaches the
+# domain's flops
+proc reset_tree_net {synchronizer} {
+  set block [ord::get_db_block]
+  set stage ""
+  foreach inst [$block getInsts] {
+    if {[string match "$synchronizer.stage2*" [$inst getName]]} {
+      set stage $inst
+    }
+  }
+  if {$stage eq ""} {
+    error "no second stage in $synchronizer"
+  }
+  set best ""
+  set best_count 0
+  foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set count [llength [lindex [tree_sinks $output] 0]]
+    if {$count > $best_count} {
+      set best $output
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    error "no select behind $synchronizer"
+  }
+  return $best
+}
