@@ -34,7 +34,22 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/design.tcl $(SDC_FILE) $(LAYOUT_HOOK)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts repair grt route final gds power early ci-flow check-floorplan check-floorplan-fails picture picture-final
+# Stages follow the content of their inputs, not their dates, since every
+# checkout gives the files new dates. $(call inputs,NAME,FILES) names a file
+# that holds the hashes of FILES and the thread count, and is rewritten only
+# when they change. Built files ahead of a stage still count by date.
+STAMPS := $(BUILD_DIR)/stamps
+inputs = $(STAMPS)/$(1).sha $(eval STAMP_FILES_$(1) := $(2))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "threads $(THREADS)"; sha256sum $(STAMP_FILES_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan scan pdn place cts repair grt route final gds power early ci-flow check-floorplan check-floorplan-fails picture picture-units picture-final
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -49,58 +64,58 @@ final: $(FINAL)
 gds: $(GDS)
 
 # Synthesis
-$(SYNTH): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+$(SYNTH): $(call inputs,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk)
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) $(call synthesize,$(@D)/synth.log) || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
 
 # Layout stages, each from the database of the one before
-$(FLOORPLAN): $(SYNTH) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+$(FLOORPLAN): $(SYNTH) $(call inputs,floorplan,flow/floorplan.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log) || (tail -20 $(@D)/floorplan.log; exit 1)
 	@cat $(@D)/floorplan.rpt
 
-$(SCAN): $(FLOORPLAN) flow/scan.tcl $(LAYOUT_SCRIPTS)
+$(SCAN): $(FLOORPLAN) $(call inputs,scan,flow/scan.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/scan.tcl,$(@D)/scan.log) || (tail -20 $(@D)/scan.log; exit 1)
 	@cat $(@D)/chains.rpt
 
-$(PDN): $(SCAN) flow/pdn.tcl $(LAYOUT_SCRIPTS)
+$(PDN): $(SCAN) $(call inputs,pdn,flow/pdn.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/pdn.tcl,$(@D)/pdn.log) || (tail -20 $(@D)/pdn.log; exit 1)
 
-$(PLACE): $(PDN) flow/place.tcl $(LAYOUT_SCRIPTS)
+$(PLACE): $(PDN) $(call inputs,place,flow/place.tcl flow/fanout_tree.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/place.tcl,$(@D)/place.log) || (tail -20 $(@D)/place.log; exit 1)
 	@cat $(@D)/timing.rpt
 
-$(CTS): $(PLACE) flow/cts.tcl $(LAYOUT_SCRIPTS)
+$(CTS): $(PLACE) $(call inputs,cts,flow/cts.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/cts.tcl,$(@D)/cts.log) || (tail -20 $(@D)/cts.log; exit 1)
 	@cat $(@D)/clock.rpt
 
-$(REPAIR): $(CTS) flow/repair.tcl $(LAYOUT_SCRIPTS)
+$(REPAIR): $(CTS) $(call inputs,repair,flow/repair.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/repair.tcl,$(@D)/repair.log) || (tail -20 $(@D)/repair.log; exit 1)
 	@cat $(@D)/timing.rpt
 
-$(GRT): $(REPAIR) flow/grt.tcl $(LAYOUT_SCRIPTS)
+$(GRT): $(REPAIR) $(call inputs,grt,flow/grt.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/grt.tcl,$(@D)/grt.log) || (tail -20 $(@D)/grt.log; exit 1)
 	@cat $(@D)/timing.rpt
 
-$(ROUTE): $(GRT) flow/route.tcl $(LAYOUT_SCRIPTS)
+$(ROUTE): $(GRT) $(call inputs,route,flow/route.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/route.tcl,$(@D)/route.log) || (tail -20 $(@D)/route.log; exit 1)
 	@grep -h 'violations' $(@D)/route.log | tail -1
 
-$(FINAL): $(ROUTE) flow/final.tcl $(LAYOUT_SCRIPTS)
+$(FINAL): $(ROUTE) $(call inputs,final,flow/final.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/final.tcl,$(@D)/final.log) || (tail -20 $(@D)/final.log; exit 1)
 	@cat $(@D)/timing.rpt $(@D)/clock.rpt
 
 # GDS: the routed DEF with the kit's layouts, then density fill
-$(GDS): $(FINAL) flow/gds.py flow/density_fill.py
+$(GDS): $(FINAL) $(call inputs,gds,flow/gds.py flow/density_fill.py)
 	klayout -b -r flow/gds.py -rd design=$(@D)/$(DESIGN).def -rd lefs=$(LEF_FILES) -rd layouts=$(CELL_LAYOUTS) \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out=$(@D)/$(DESIGN).unfilled.gds > $(@D)/gds.log 2>&1 || (tail $(@D)/gds.log; exit 1)
 	klayout -b -r flow/density_fill.py -rd source=$(@D)/$(DESIGN).unfilled.gds -rd out=$@ > $(@D)/density_fill.log 2>&1 \
@@ -110,7 +125,7 @@ $(GDS): $(FINAL) flow/gds.py flow/density_fill.py
 # Checks
 # The flow checks fail on a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or an unconnected supply.
-$(BUILD_DIR)/place/checks.rpt: $(PLACE) flow/checks.tcl
+$(BUILD_DIR)/place/checks.rpt: $(PLACE) $(call inputs,checks,flow/checks.tcl $(LAYOUT_SCRIPTS))
 	$(call layout,flow/checks.tcl,$(BUILD_DIR)/place/checks.log) || (cat $@; exit 1)
 	@cat $@
 
@@ -121,26 +136,34 @@ early: $(PLACE)
 
 check-floorplan: $(PLACE)
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(BUILD_DIR)/place/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN)|targets missed'; exit $${PIPESTATUS[0]}
+	  | tee $(BUILD_DIR)/place/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN|INFO)|targets missed'; exit $${PIPESTATUS[0]}
 
-# The check must fail on a layout with one fold bank flipped upside down.
+# The check must fail on a layout with one fold bank flipped upside down,
+# and on one whose die is a row taller than the frozen outline.
 check-floorplan-fails: $(PLACE)
 	awk '!done && /$(FOLD_MACRO) .* N ;$$/ { sub(/ N ;$$/, " FS ;"); done = 1 } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/flipped.def
 	! DEF=$(BUILD_DIR)/place/flipped.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/flipped.log 2>&1
 	grep '^FAIL macros/orient' $(BUILD_DIR)/place/flipped.log
+	awk '/^DIEAREA/ { $$8 = $$8 + 3780 } { print }' $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/taller.def
+	! DEF=$(BUILD_DIR)/place/taller.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/taller.log 2>&1
+	grep '^FAIL outline/frozen' $(BUILD_DIR)/place/taller.log
 
 # Pictures of the placed and the routed layout
 picture: $(PLACE)
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def PNG=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 
+picture-units: $(PLACE)
+	DEF=$(BUILD_DIR)/place/$(DESIGN).def PNG=$(BUILD_DIR)/place/units.png UNITS=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/place/picture_units.log 2>&1
+
 picture-final: $(FINAL)
 	DEF=$(BUILD_DIR)/final/$(DESIGN).def PNG=$(BUILD_DIR)/final/$(DESIGN).png WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
 # Static IR drop and the feed points for sign-off
-$(BUILD_DIR)/power/sources.toml: $(FINAL) flow/power.tcl $(LAYOUT_SCRIPTS)
+$(BUILD_DIR)/power/sources.toml: $(FINAL) $(call inputs,power,flow/power.tcl $(LAYOUT_SCRIPTS))
 	mkdir -p $(@D)
 	$(call layout,flow/power.tcl,$(@D)/power.log) || (tail -20 $(@D)/power.log; exit 1)
 	@grep -h 'Net  \|Percentage drop' $(@D)/power.log

@@ -18,5 +18,42 @@ if {[info exists ::env(WIRES)] && $::env(WIRES)} {
   gui::set_display_controls "Nets/*" visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# Units in colour
+# Registers carry their unit's name. The other cells of the lanes and of the
+# southwest group are known by their region group, which a placed DEF keeps.
+if {[info exists ::env(UNITS)] && $::env(UNITS)} {
+  # Names may escape their brackets.
+  set units {
+    {{^g_lane\\?\[0} lane0} {{^g_lane\\?\[1} lane1} {{^g_lane\\?\[2} lane2} {{^g_lane\\?\[3} lane3}
+    {{^u_fold\.} {}} {{^u_comb\.} {}} {{^u_stream\.} {}} {{^u_update\.} {}}
+  }
+  set southwest_prefixes {{^u_regs\.} {^u_planner\.} {^u_mbist\.} {^u_core_reset\.} {^u_reg_reset\.}}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set colour -1
+    set index 0
+    foreach unit $units {
+      lassign $unit pattern region
+      if {[regexp $pattern $name] || ($region ne "" && $group_name eq $region)} {
+        set colour [expr {min($index, 6)}]
+        break
+      }
+      incr index
+    }
+    if {$colour < 0} {
+      foreach pattern $southwest_prefixes {
+        if {[regexp $pattern $name] || $group_name eq "southwest"} {
+          set colour 7
+        }
+      }
+    }
+    if {$colour >= 0} {
+      gui::highlight_inst $name $colour
+    }
+  }
+}
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   -width 1000 $::env(PNG)

@@ -10,7 +10,7 @@ CHAINS_REPORT := $(BUILD_DIR)/scan/chains.rpt
 .PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails
 
 # Netlist of the checked stage, with scan flops and chains
-$(CHECK_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb scripts/write_netlist.tcl
+$(CHECK_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(call inputs,netlist_$(CHECK_STAGE),scripts/write_netlist.tcl)
 	mkdir -p $(@D)
 	STAGE=$(CHECK_STAGE) $(call layout,scripts/write_netlist.tcl,$(CHECKS_DIR)/netlist.log) || (tail -20 $(CHECKS_DIR)/netlist.log; exit 1)
 
