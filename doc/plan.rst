@@ -20,8 +20,10 @@ into 256 bins, fit the amplitude of every line to the folded block by
 correlation, and rebuild the comb from the amplitudes. The lines are
 orthogonal over whole periods, so the correlation is a block least-squares fit.
 
-The block is a flat hard macro in IHP SG13G2, closed at 133 MHz, with about
-32,000 standard cells (estimate) and four 256-word SRAMs. The chip places two
+The block is a flat hard macro in IHP SG13G2, closed at 133 MHz, with four
+256-word SRAMs. The requirements estimated about 32,000 standard cells, and
+the frozen RTL synthesizes to 43,496 and places as about 52,000 (see `Cells
+and area`_). The chip places two
 copies, one for each return port. What is seen at the ports and registers is
 specified in *oshun-cpd ports and registers*, and what the chip team must know
 is in *oshun-cpd integration notes*.
@@ -455,9 +457,13 @@ internal resets.
 
 The design has full scan in eight chains. The kit has no flip-flop without a
 reset, so every flop is replaced by its scan version. Chains never mix the two
-clock domains, so about two chains hold the register domain and six the core
-(estimate), with lengths balanced within 10%. The SRAMs are not in the chains,
-and their wrappers keep both memory enables low while scan_en is high.
+clock domains, and the shift time follows the longest chain, so the target is
+that no chain is more than 10% longer than the mean. With 6,374 flops the mean
+is 797. The register domain holds 1,268 of them, so two chains of 634 take it
+and six chains of 851 the core, 6.8% over the mean. Equal lengths would need
+a chain to cross from reg_clk to clk flops through a lockup latch, which the
+10% target does not call for. The SRAMs are not in the chains, and their
+wrappers keep both memory enables low while scan_en is high.
 
 Clock gates (``oshun_clock_gate`` around sg13g2_slgcp_1, whose test enable takes
 scan_en) stop the lanes and the update sequencer between updates. Further gates
@@ -476,41 +482,59 @@ models of the two macros at the slow corner (1.08 V, 125 C) and the fast corner
 Cells and area
 --------------
 
-The units sum to 32,200 cells. About 1,000 hold buffers at the SRAM pins come on
-top (see `Hold into the SRAMs`_), so about 33,200 cells are placed (estimate),
-close to the requirements' estimate of about 32,000.
+The plan's units summed to 32,200 cells, and about 1,000 hold buffers at the
+SRAM pins came on top (see `Hold into the SRAMs`_), so about 33,200 placed
+cells were planned. The frozen RTL synthesizes to 43,496 cells, and the
+layout places 52,411 after scan, the clock tree and repair (first whole
+sign-off run). The table compares the plan with the synthesized netlist,
+whose units are counted by the floorplan's own assignment of cells to
+regions.
 
-.. list-table:: Standard-cell area (estimate)
+.. list-table:: Planned and synthesized size
    :header-rows: 1
-   :widths: 55 15 15 15
+   :widths: 52 16 16 16
 
    * - Part
-     - Cells
-     - um2 each
-     - um2
-   * - flip-flops as scan flops (sg13g2_sdfrbpq_1)
+     - Planned
+     - Synthesized
+     - Ratio
+   * - lane, each of four
+     - 5,000 cells
+     - 6,800 to 6,900 cells
+     - 1.37
+   * - register port, planner, BIST and reset synchronizers
+     - 8,800 cells
+     - 9,127 cells
+     - 1.04
+   * - flip-flops, whole design
      - 4,800
-     - 63.5
-     - 304,800
-   * - hold buffers (sg13g2_dlygate4sd3_1)
-     - 1,000
-     - 16.3
-     - 16,300
-   * - other cells, at an assumed mean
-     - 27,400
-     - 10.6
-     - 290,900
-   * - total
-     - 33,200
-     -
-     - 612,000
+     - 6,374
+     - 1.33
+   * - standard-cell area with scan flops
+     - 612,000 um2
+     - 765,677 um2
+     - 1.25
 
-The macros take 2 x 596.48 x 118.78 + 2 x 416.64 x 118.78 um2 = 240,700 um2.
-At 46% utilization of macros and cells together the core needs
-(612,000 + 240,700) / 0.46 = 1,853,700 um2. With a 15 um margin to the die edge
-and a die of 1.2:1, that gives a die of about 1,525 x 1,270 um and a core of
-about 1,494 x 1,240 um (estimate). The outline is fixed at RTL freeze from the
-measured cell area of the first full synthesis, by the same rule.
+The lanes make the difference. Each holds about 820 flip-flops, against the
+420 that the plan assumed (35% of 4,800 over four lanes). Its eight line
+slots alone take 328 of them, for each line's bin, valid flag and 16-bit I
+and Q amplitude, and the multiplier, product and 38-bit correlation
+registers take most of the rest. Reading a slot for the running line needs
+an eight-way select over those 41 bits, and the operand selects of the
+shared multipliers come on top, so each lane has about 930 AND-OR-invert
+cells where the plan counted none. The lane count stays at four, since the
+update latency of 4,224 cycles fixes it: three lanes would take 5,760.
+
+The macros take 2 x 596.48 x 118.78 + 2 x 416.64 x 118.78 um2 = 240,677 um2.
+The outline was fixed at RTL freeze from the synthesized netlist, with every
+flop counted as its scan twin: 673,157 um2 of cells, 92,520 um2 more for the
+scan flops and the macros make 1,006,354 um2, which at 46% needs a core of
+2,187,726 um2. The margins are whole sites and rows, 15.84 um (33 sites) at
+the sides and 15.12 um (4 rows) at the top and bottom. Solving a die of 1.2:1
+around that core and rounding its sides to sites and rows gives a core of
+1,622.88 x 1,349.46 um (2,190,012 um2, 45.95% utilization) and a die of
+1,654.56 x 1,379.70 um (2,282,796 um2). The flow's settings hold these
+values, and the floorplan check fails if the die moves.
 
 SRAM read path
 --------------
@@ -768,9 +792,9 @@ outline. Coordinates are in um from the southwest corner of the core.
 Outline
 -------
 
-The die is a rectangle of 1.2:1 at 46% starting utilization, about
-1,525 x 1,270 um with a 15 um margin around the core (estimate, see
-`Cells and area`_). It is fixed at RTL freeze.
+The die is 1,654.56 x 1,379.70 um and the core 1,622.88 x 1,349.46 um, 1.2:1
+at 46% starting utilization, fixed at RTL freeze (derivation in `Cells and
+area`_).
 
 Macros
 ------
@@ -796,7 +820,7 @@ The SRAM pins lie along one long side of the macro. The fold banks in R0 face
 their pins south into the die, and the synthesis banks are flipped (MX) so that
 their pins face north. Each pair has a 40 um channel between its banks. The
 synthesis banks then take 873 um, more than the eastern half of the core, and
-start at about x = 620 um (estimate). The western part of the south edge, at
+start at x = 748.80 um. The western part of the south edge, at
 least 580 um, stays free for the register port, scan and clock pins. The fold
 read-modify-write logic sits under the fold banks.
 
@@ -832,23 +856,24 @@ Pins
      - 0
      -
 
-The 124 south pins share about 560 um, about 4.5 um apart.
+The 124 south pins share the 684 um from x = 55 to 739 um, about 5.5 um
+apart.
 
 Regions
 -------
 
 The lanes sit in four quadrants around the reduction tree, 30 um apart, held
 between the two macro rows. The lane block is shifted about 200 um east of the
-centre, to about x = 950 um. The folded sample comes down from the fold banks
+centre. Its quadrants are 453.6 um square and fill x = 610.0 to 1,547.2 um
+and y = 208.0 to 1,145.2 um, centred on x = 1,078.6 um. The folded sample comes down from the fold banks
 and is registered again at the entrance of each lane, and each lane registers
 its products at the edge that faces the tree, so no lane bus runs more than
 about 300 um (estimate).
 
 The register port, planner, BIST controller and reset synchronizers form the
 southwest group beside their pins and the clock pins. Its region runs from the
-west core edge to the synthesis banks and is sized at 46% of its own cell
-area, about 360,000 um2 for about 8,800 cells (estimate), which is why the
-lanes move east. The stream unit runs along the west side between the input
+west core edge to x = 580 um and up to y = 778.7 um, sized at 46% for its
+9,127 cells (451,700 um2), which is why the lanes move east. The stream unit runs along the west side between the input
 pins, the read port of the synthesis banks and the fold banks. The residual
 crosses to the east pins as a registered bus along the north, clear of the
 centre.

@@ -70,14 +70,6 @@ TopMetal2, which belongs to the chip; that rule stands in signoff/pending.
 The IR drop in the table is the flow's own, at the default switching activity
 (182 mW), not the workload's; the sign-off figure is in the next record.
 
-The first density fill cut the corners of its squares, and the kit's deck
-found about 237,000 off-grid and acute-angle markers on the fill shapes
-(metal2_filler_Offgrid alone 101,904). The fill now keeps square corners on
-the 5 nm grid and stops on any off-grid vertex. The deck also reported 1,280
-metal1_pin_Offgrid markers in a band at y = 33.6 and 34.2 um, where the layout
-holds only on-grid rail pins, and a clip of the same area shows none; the
-sign-off DRC decides that item.
-
 The first density fill cut the corners of its squares, which put about
 220,000 fill vertices off the 5 nm grid and gave acute-angle markers in the
 kit's offgrid and angle tables. The fill now keeps square corners and stops
