@@ -68,7 +68,9 @@ if {$mode eq "layout"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists ::views_session]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Design rules
