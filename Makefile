@@ -171,6 +171,7 @@ $(BUILD_DIR)/power/sources.toml: $(FINAL) $(call inputs,power,flow/power.tcl $(L
 power: $(BUILD_DIR)/power/sources.toml
 
 include scripts/checks.mk
+include flow/views.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
@@ -180,7 +181,7 @@ ci:
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command, and the project's own checks on the routed design
 .PHONY: signoff
-signoff: $(GDS) $(BUILD_DIR)/power/sources.toml
+signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
 	set -o pipefail; signoff run signoff/$(DESIGN).toml -j 8 | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) check-floorplan equiv scan-shift xcheck CHECK_STAGE=final
