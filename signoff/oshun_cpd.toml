@@ -92,3 +92,20 @@ reason = "word-aligned addresses; no register field uses these write-data bits (
 [[fault]]
 patch = "tests/faults/bist_data_bit.patch"
 fails = "bench"
+
+# Committed hand-off views, equal to the ones built from the final layout
+[[rebuilt]]
+committed = "views/oshun_cpd.lef"
+built = "build/views/oshun_cpd.lef"
+
+[[rebuilt]]
+committed = "views/oshun_cpd_*.lib"
+built = "build/views/oshun_cpd_*.lib"
+
+[[rebuilt]]
+committed = "views/oshun_cpd_chip.sdc"
+built = "build/views/oshun_cpd_chip.sdc"
+
+[[rebuilt]]
+committed = "views/oshun_cpd_pins.rst"
+built = "build/views/oshun_cpd_pins.rst"
