@@ -184,5 +184,5 @@ ci:
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
 	set -o pipefail; signoff run signoff/$(DESIGN).toml -j 8 | tee $(BUILD_DIR)/signoff.log
-	$(MAKE) check-floorplan equiv scan-shift xcheck CHECK_STAGE=final
+	$(MAKE) check-floorplan equiv scan-shift xcheck integration-check CHECK_STAGE=final
 	grep -q '^both .*(met).*(met)$$' $(BUILD_DIR)/final/clock.rpt || (cat $(BUILD_DIR)/final/clock.rpt; exit 1)

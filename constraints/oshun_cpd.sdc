@@ -68,6 +68,8 @@ if {$mode eq "layout"} {
 }
 
 # Drivers and loads
+# The hand-off timing views leave the drivers out, because the model writer
+# would add their delay to every arc.
 if {![info exists ::views_session]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }

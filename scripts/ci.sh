@@ -41,6 +41,10 @@ step scan-shift-fails make scan-shift-fails
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-fails
 
+# Two copies placed from the committed views alone
+step integration make integration-check
+step integration-fails make integration-check-fails
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
