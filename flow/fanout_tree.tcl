@@ -1,28 +1,39 @@
 # Balanced buffer trees for the reset and scan enable nets
 
-# Sinks of a net, looking through the buffers that synthesis or an earlier
-# repair put on it. Returns the sink pins and the buffers passed.
-proc tree_sinks {net} {
+# Sinks of a net, looking through the buffers and inverter pairs that
+# synthesis or an earlier repair put on it. Returns the sink pins and the
+# cells passed. A net with a sink behind an odd number of inverters keeps
+# its inverters as sinks.
+proc tree_sinks {root {through_inverters 1}} {
   set sinks {}
-  set buffers {}
-  set nets [list $net]
+  set passed {}
+  set inverted 0
+  set nets [list [list $root 0]]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net parity
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend nets [[$inst findITerm X] getNet]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend passed $inst
+        lappend nets [list [[$inst findITerm X] getNet] $parity]
+      } elseif {$through_inverters && [regexp {^sg13g2_inv_} $master]} {
+        lappend passed $inst
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
       } else {
         lappend sinks $iterm
+        set inverted [expr {$inverted || $parity}]
       }
     }
   }
-  list $sinks $buffers
+  if {$inverted} {
+    return [tree_sinks $root 0]
+  }
+  list $sinks $passed
 }
 
 proc tree_location {object} {
@@ -62,9 +73,9 @@ proc tree_buffer {prefix level loads} {
   global fanout_tree_buffers tree_count
   set block [ord::get_db_block]
   set cell [lindex $fanout_tree_buffers [expr {min($level, [llength $fanout_tree_buffers]) - 1}]]
-  set name "${prefix}_tree_${level}_[incr tree_count($prefix)]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set index [incr tree_count($prefix)]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${prefix}_tree_${level}_$index"]
+  set net [odb::dbNet_create $block "${prefix}_tree_net_${level}_$index"]
   lappend ::tree_buffers $buffer
   [$buffer findITerm X] connect $net
   set sum_x 0
@@ -105,10 +116,14 @@ proc build_fanout_tree {net prefix} {
   foreach sink $sinks {
     $sink disconnect
   }
+  set outputs {}
   foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
+    set pin [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
+    lappend outputs [[$buffer findITerm $pin] getNet]
     odb::dbInst_destroy $buffer
-    if {$output ne $net && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+  }
+  foreach output $outputs {
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
       odb::dbNet_destroy $output
     }
   }
@@ -123,7 +138,7 @@ proc build_fanout_tree {net prefix} {
     [[$buffer findITerm X] getNet] setDoNotTouch 1
     $buffer setDoNotTouch 1
   }
-  puts [format "fanout tree %s: %d sinks, %d levels, replaces %d buffers" $prefix [llength $sinks] $levels [llength $buffers]]
+  puts [format "fanout tree %s: %d sinks, %d levels, replaces %d buffers and inverters" $prefix [llength $sinks] $levels [llength $buffers]]
 }
 
 # The net behind a reset synchronizer's test-mode select, which reaches the
