@@ -7,116 +7,373 @@ flat hard macro in IHP SG13G2 at 133 MHz. It takes samples from the front end's
 decimator on its west edge, sends the residual to the burst demodulators from
 its east edge, and is set up by the host through an AXI4-Lite port on its south
 edge. The receiver has two return ports, so the chip places two identical
-copies. Both are built from one layout and are placed without opening the
-macro. The ports and registers are specified in *oshun-cpd ports and
-registers*.
+copies of one layout, without opening the macro. The ports and registers are
+specified in *oshun-cpd ports and registers*, and the design in *oshun-cpd
+specification*.
+
+Figures on this page come from the release sign-off run named in the README,
+and from ``make views`` on the same final database, unless a sentence names
+another source.
 
 Views
 =====
 
+``make views`` builds every view from the final database, and ``make signoff``
+builds them before it runs the sign-off. The text views are committed under
+views/ and sign-off holds them equal to the rebuilt ones. The GDS, netlists
+and SPEF are built only, in build/views/.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 30 42
 
    * - View
+     - File
      - Contents
    * - GDS
-     - full layout, filled to the kit's density rules
+     - oshun_cpd.gds (built)
+     - the full layout with its density fill, as sign-off read it
    * - LEF
-     - outline, pins, supply pins and obstructions
+     - views/oshun_cpd.lef
+     - outline, signal pins, supply pins on TopMetal1, obstructions over
+       Metal1 to TopMetal1, antenna areas of every signal pin
    * - Liberty, slow corner
-     - 1.08 V, 125 C, port timing and the macro's pin capacitances
+     - views/oshun_cpd_slow.lib
+     - 1.08 V, 125 C: setup and hold of every input, clock-to-output of
+       every output, pin capacitances, area and leakage
    * - Liberty, fast corner
-     - 1.32 V, -40 C (SRAMs at -55 C), for hold
+     - views/oshun_cpd_fast.lib
+     - 1.32 V, -40 C (SRAMs at -55 C), the same contents
    * - Verilog netlist
-     - flat gate-level netlist with the scan chains stitched
+     - oshun_cpd.v and oshun_cpd_power.v (built)
+     - the final netlist with the scan chains, without and with supply pins
+   * - SPEF
+     - oshun_cpd_slow.spef and oshun_cpd_fast.spef (built)
+     - the macro's parasitics for each corner
+   * - SDC
+     - views/oshun_cpd_chip.sdc
+     - the clocks, margins and port budgets that the chip must meet at the
+       pins of each copy
    * - pin list
-     - every pin with its edge, layer and position
-   * - SPEF and SDC
-     - the macro's parasitics and its constraints, for reference
+     - views/oshun_cpd_pins.rst
+     - every pin with its direction, edge, layer, position, clock and budget
 
-The Makefile builds every view from a clean checkout. The die is about
-1,525 x 1,270 um (estimate) until the outline is fixed at RTL freeze, and the
-LEF is the authority after that.
+Each Liberty file was written in a session with only its own corner loaded,
+from constraints without the ports' driving cell. The platform's extraction
+rules hold one nominal model, so both SPEF files come from the same
+extraction, while sign-off scales capacitance by 1.12 at the slow corner and
+0.88 at the fast one.
 
 Placement
 =========
 
-Each copy is placed in R0. The north edge carries no pins and abuts the
-demodulators' SRAMs. Samples enter on the west edge, where the decimator sits,
-and the residual leaves on the east edge towards the demodulators. The
-register port, the clocks, the resets and the scan ports are on the south
-edge, with clk, reg_clk, rst_n and reg_rst_n at its southwest end beside the
-node's clock generator.
+The die is 1,654.56 x 1,379.70 um. Both copies are placed in R0 with the
+north edge, which carries no pins, against the demodulators' SRAMs. Samples
+enter on the west edge, where the decimator sits, and the residual leaves on
+the east edge towards the demodulators. The register port, the clocks, the
+resets and the scan ports are on the south edge, with clk, reg_clk, rst_n and
+reg_rst_n at its west end beside the node's clock generator. Neither copy is
+mirrored, since the pin edges follow the data flow of the receiver.
 
-The macro uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. TopMetal2 over the macro belongs to the chip.
+The LEF blocks Metal1 to TopMetal1 over the whole outline, so the chip routes
+across the macro only on TopMetal2. We recommend a halo of 10 um on the west,
+south and east edges, which keeps the chip's cells off the pin access and
+leaves room for the buffers that meet each pin. The north edge needs no halo
+beyond the SRAMs' own.
 
-Clocks and resets
-=================
+Pins
+====
+
+The pin list in views/ gives every pin. Signal pins are on Metal3 on the west
+and east edges and on Metal2 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 12 12
+
+   * - Interface
+     - Pins
+     - Edge
+     - Clock
+     - Budget
+   * - samples in
+     - s_axis_tvalid, s_axis_tready, s_axis_tdata[23:0]
+     - west
+     - clk
+     - 2.7 ns
+   * - residual out
+     - m_axis_tvalid, m_axis_tdata[23:0]
+     - east
+     - clk
+     - 3.4 ns
+   * - register port
+     - s_axil_* (AXI4-Lite, 32-bit data, 12-bit address)
+     - south
+     - reg_clk
+     - 7.5 ns
+   * - clocks and resets
+     - clk, reg_clk, rst_n, reg_rst_n, from x = 25.9 um
+     - south
+     -
+     - see below
+   * - test
+     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - south
+     - clk
+     - 1.88 ns
+
+A budget is the external delay, counted from the mean clock arrival at the
+macro's registers, that the chip's logic may take on each side of the pin.
+
+Clocks
+======
 
 The chip provides both clocks from the node's clock generator:
 
-* clk at 133 MHz (7.518 ns) on the clk pin,
-* reg_clk, clk divided by two, on the reg_clk pin. The host and both copies
-  share this register clock.
+* clk at 133 MHz (7.518 ns) on the clk pin, at x = 25.9 um on the south edge,
+* reg_clk, clk divided by two, on the reg_clk pin at x = 36.0 um. The host and
+  both copies share this register clock, from one divider.
 
 At the pins of each copy, every rising edge of reg_clk must lie within 0.1 ns
 of the clk edge that it coincides with, in either direction, at both corners.
-The macro's own timing includes exactly this allowance on every path between
-clk and reg_clk. The Liberty model carries only the port timing, not the checks
-between registers on clk and registers on reg_clk inside the macro, so a
-larger misalignment would pass the chip's timing and still fail in silicon.
-The chip team must therefore report the clock arrival at both pins of each
-copy and hold their difference within 0.1 ns.
+The macro's own timing carries exactly this allowance on every path between
+clk and reg_clk. The Liberty model holds only the port timing, not the paths
+between the two clocks inside the macro, so a larger misalignment would pass
+the chip's timing and still fail in silicon. The chip SDC therefore gives a
+procedure, oshun_clock_alignment, that reports the offset at both pins of
+each copy once the chip's tree is built. The integration check below placed
+both clock pins on one tree with a matching cell and read 0.066 ns at the
+slow corner and 0.026 ns at the fast one.
 
-Port timing in the Liberty model includes the macro's own clock insertion
-delay (about 2 ns at the slow corner, estimate). The budgets that the macro was
-closed to are 2.7 ns outside for the sample port, 3.4 ns for the residual port
-and 7.5 ns for the register port, counted from the mean clock arrival at the
-macro's registers.
+Inside the macro both trees are built to one insertion delay. The chip
+balances its tree to the mean arrival at the macro's registers after each
+clock pin, which the chip SDC states for each corner (without on-chip
+variation). The flow's own report of the final database gives the spread of
+register arrivals at the slow corner.
 
-rst_n and reg_rst_n come from the chip's reset controller, are independent and
-may be asserted at any time. Each is synchronized inside the macro, must stay
-low for at least two cycles of its own clock, and is timed like data (half a
-clk period for rst_n, 7.5 ns for reg_rst_n).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - slow corner
+     - fast corner
+   * - mean insertion, clk
+     - 1.758 ns
+     - 0.782 ns
+   * - mean insertion, reg_clk
+     - 1.795 ns
+     - 0.772 ns
+
+Resets
+======
+
+rst_n resets the core and reg_rst_n the register domain. Both come from the
+chip's reset controller, are independent and may be asserted at any time.
+Each is synchronized inside the macro in assertion and release by two flops
+on its own clock, and must stay low for at least two cycles of that clock.
+The pins are timed like data, with half a period of their clock outside
+(3.759 ns for rst_n, 7.518 ns for reg_rst_n). What each reset alone does is
+in *oshun-cpd ports and registers*. A usual power-up asserts both, releases
+reg_rst_n, programs the registers and then releases rst_n, but any order is
+allowed.
 
 Power
 =====
 
 VDD and VSS are the macro's TopMetal1 straps, vertical, 2.2 um wide every
-75.6 um. The chip connects them from TopMetal2 straps, which run horizontally
-across the macro.
+75.6 um, and are its supply pins in the LEF. The chip connects them from
+TopMetal2 straps that run horizontally across the macro.
 
-The macro's static IR drop is held to 3% on each rail, computed with feeds only
-where the chip's TopMetal2 straps cross the TopMetal1 straps of the same net.
-We assume one VDD and one VSS strap of TopMetal2 in every 100 um of height over
-the macro, so each net is fed at a pitch of 100 um along every one of its
-TopMetal1 straps. The chip must provide that grid, or a denser one, with vias at
-every crossing of the same net. The drop in the chip's own grid up to those
-crossings adds to the macro's, so it must come out of the chip's share of the
-supply budget.
+The static IR drop of each rail is held to 3% of 1.2 V. It is computed with
+feeds only where the chip's TopMetal2 straps cross the TopMetal1 straps of
+the same net, one VDD and one VSS strap of TopMetal2 in every 100 um of
+height over the macro. The chip must provide that grid, or a denser one, with
+vias at every crossing of the same net. The macro's own drop on the workload
+is given in the README's table. The drop in the chip's grid up to those
+crossings adds to it, so the chip's share of the 3% is what the macro leaves.
 
-Test
+Fill and density
+================
+
+The GDS carries its own fill on Activ and Metal1 to TopMetal1, because the
+chip's fill cannot reach under the macro's obstructions. TopMetal2 belongs to
+the chip, and the macro draws none, so TopMetal2 density over the macro is
+the chip's to meet. The kit's density rules are global rules of the chip and
+are judged there. The fill's own report (build/final/density_fill.log of the
+release run) gives these densities over the macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - drawn
+     - with fill
+   * - Activ
+     - 34.1%
+     - 36.2%
+   * - Metal1
+     - 27.2%
+     - 39.6%
+   * - Metal2
+     - 11.0%
+     - 34.8%
+   * - Metal3
+     - 13.2%
+     - 36.1%
+   * - Metal4
+     - 11.0%
+     - 40.6%
+   * - Metal5
+     - 5.8%
+     - 47.2%
+   * - TopMetal1
+     - 5.5%
+     - 35.1%
+   * - TopMetal2
+     - 0%
+     - the chip's
+
+Timing views
+============
+
+The Liberty models time every port against its own clock pin. Their setup and
+hold times hold the 5% on-chip variation but no clock uncertainty, and their
+clock-to-output times hold neither, so the chip SDC adds 0.23 ns of setup and
+0.05 ns of hold uncertainty and a 5% cell derate on both copies. The models
+were set against the macro's own port timing on the same database with the
+macro's constraints, one corner a session (``make views-compare``). With
+those margins the largest difference over every timed port is 0.019 ns, and
+without them 0.245 ns, the model being the more optimistic. A few ports:
+
+.. list-table:: Port slack in ns, functional mode
+   :header-rows: 1
+   :widths: 10 20 14 14 14 14 14
+
+   * - Corner
+     - Pin
+     - Layout setup
+     - Model setup
+     - Layout hold
+     - Model hold
+     - Largest diff
+   * - slow
+     - s_axis_tvalid
+     - 1.085
+     - 1.099
+     - 0.538
+     - 0.525
+     - 0.015
+   * - slow
+     - m_axis_tdata[0]
+     - 2.578
+     - 2.580
+     - 0.877
+     - 0.875
+     - 0.002
+   * - slow
+     - s_axil_wdata[0]
+     - 5.228
+     - 5.234
+     - 0.482
+     - 0.476
+     - 0.006
+   * - slow
+     - s_axil_rvalid
+     - 6.591
+     - 6.601
+     - 0.472
+     - 0.463
+     - 0.010
+   * - fast
+     - s_axis_tvalid
+     - 3.132
+     - 3.141
+     - 0.198
+     - 0.188
+     - 0.010
+   * - fast
+     - m_axis_tdata[0]
+     - 3.357
+     - 3.353
+     - 0.319
+     - 0.321
+     - 0.004
+   * - fast
+     - s_axil_rvalid
+     - 7.005
+     - 7.009
+     - 0.158
+     - 0.154
+     - 0.004
+
+Thirteen inputs reach no gate, the address bits 1:0 of both channels and the
+write-data bits that no register field uses, so the models give them no arcs
+and the LEF no gate area. The test ports are timed with scan_en and test_mode
+free in the models.
+
+The integration check (``make integration-check``, also run in CI) reads only
+the committed LEF and Liberty with the kit's cell views, places the two
+copies as above with one divider for both reg_clk pins, and times their ports
+at both corners against the budgets. Its worst hold slack is 0.080 ns at the
+fast corner, on the register port. It fails on a copy of the LEF with one
+sample pin moved off the west edge, and on a copy of the slow Liberty without
+that pin's setup arc (``make integration-check-fails``).
+
+Memory BIST
+===========
+
+BIST runs in the functional mode. The host stops the loop (CONFIG.ENABLE low
+in force, no update running) and writes CTRL.BIST_START. While it runs,
+STATUS.BIST_BUSY is set and s_axis_tready is low. At the end STATUS.BIST_DONE
+is set and STATUS.BIST_FAIL holds one flag for each SRAM: fold bank 0 (bit 4),
+fold bank 1, synthesis bank 0 and synthesis bank 1 (bit 7). A start while the
+loop runs is refused and sets STATUS.BIST_REFUSED. After BIST both synthesis
+banks are marked invalid, so cancellation starts again from zero.
+
+Scan
 ====
 
 The macro has full scan in eight chains, none of which mixes the two clock
-domains. Their ports are scan_en, test_mode, scan_in[7:0] and scan_out[7:0] on
-the south edge. For shift the chip drives both clock pins at 25 MHz in phase,
+domains. For shift the chip drives both clock pins at 25 MHz in phase, with
 scan_en high and test_mode high, which hands the resets to the raw pins. The
-scan ports have a quarter of the 40 ns shift period outside. In functional use
-scan_en and test_mode must be low. Memory BIST runs in the functional mode and
-is started through the register port.
+scan ports have a quarter of the 40 ns shift period outside. In functional
+use scan_en and test_mode must be low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chain
+     - Clock
+     - Flops
+   * - scan_in[0] to scan_out[0], to 5
+     - clk
+     - 851 each
+   * - scan_in[6] to scan_out[6], and 7
+     - reg_clk
+     - 634 each
 
 What the chip provides
 ======================
 
-* the node's clock generator with clk and the divided reg_clk, aligned as above
+* the node's clock generator with clk and the divided reg_clk, aligned within
+  0.1 ns at each copy
 * the reset controller for rst_n and reg_rst_n
 * an AXI4-Lite host on reg_clk
 * samples at 64 MS/s from the decimator, never on two consecutive cycles
 * a residual receiver that takes every beat, since the port has no
   backpressure
-* TopMetal2 supply straps at a pitch of 100 um or less over each copy
+* TopMetal2 supply straps at a pitch of 100 um or less over each copy, and
+  TopMetal2 fill
 * scan access to eight chains per copy, and scan_en and test_mode held low in
   functional use
+
+What is not signed off
+======================
+
+The README lists every open item of the sign-off with its figure and reason.
+At the time of writing the mutant score of the testbench stands open (the
+pending list of the sign-off gives the figure), and the slow and fast SPEF
+views differ only by the extraction's rounding, as stated above.
