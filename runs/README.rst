@@ -81,3 +81,12 @@ a figure that the run did not produce.
      - 0
      - fill rules and TM2.c
      - 856,302
+   * - r08_closure_trees_and_outline
+     - c86d55d
+     - routed, filled GDS (flow figures)
+     - +0.857
+     - 0.000
+     - +0.141
+     - 0
+     - 0 (router)
+     - 861,295

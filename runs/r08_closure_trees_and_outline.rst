@@ -39,23 +39,33 @@ nets now carry their own names.
 =============================  ==============  ==============
 Figure                         before (r07)    after
 =============================  ==============  ==============
-recovery, slow corner          +2.187 ns       +4.614 ns
-removal, slow corner           +0.861 ns       +1.329 ns
-recovery, fast corner          +5.187 ns       +6.143 ns
-removal, fast corner           +0.312 ns       +0.511 ns
-core reset tree                884 buffers,    585 buffers,
+recovery, slow corner          +2.187 ns       +4.522 ns
+removal, slow corner           +0.861 ns       +1.390 ns
+recovery, fast corner          +5.187 ns       +6.077 ns
+removal, fast corner           +0.312 ns       +0.549 ns
+core reset tree                884 buffers,    733 buffers,
                                18 levels       5 levels
-setup, slow corner             +0.716 ns       +0.876 ns
-hold, fast corner              +0.084 ns       +0.130 ns
-clock insertion, skew          1.876, 0.182    1.891, 0.161
+register reset tree            211 buffers,    193 buffers,
+                               9 levels        4 levels
+scan_en tree                   1,186 cells,    1,025 buffers,
+                               14 levels       5 levels
+setup, slow corner             +0.716 ns       +0.857 ns
+hold, fast corner              +0.084 ns       +0.141 ns
+clock insertion, skew          1.876, 0.182    2.024, 0.135
 =============================  ==============  ==============
+
+Synthesis put 325 of the clock gates' test enables and 8 other loads of
+scan_en behind an inverter pair, which the first tree left to repair. The
+tree builder now looks through inverter pairs, so scan_en has one tree of
+6,707 sinks. The "before" column reads the first sign-off's final database,
+the "after" column the final database of commit c86d55d.
 
 Hold margin
 -----------
 
 Repair held hold to a margin of 0.1 ns, and sign-off's fast corner read
 +0.057 ns after routing and extraction, so the router and extraction took
-0.043 ns. The margin is now 0.15 ns. The flow reads +0.130 ns at the fast
+0.043 ns. The margin is now 0.15 ns. The flow reads +0.141 ns at the fast
 corner on the final database, against +0.084 ns before.
 
 Frozen outline
