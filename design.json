@@ -31,7 +31,7 @@
     "files": ["tb/oshun_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
@@ -43,7 +43,8 @@
       "+test=saturate",
       "+test=slow_source",
       "+test=plan_edges",
-      "+test=reset_planner"
+      "+test=reset_planner",
+      "+test=reset_update"
     ]
   },
   "spec": "doc/plan.rst",

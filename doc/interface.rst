@@ -178,8 +178,14 @@ is high except in these cases:
 
 * during a core reset, from the edge at which the reset takes effect until the
   first edge after it ends (see `Resets`_),
-* from the cycle after an accepted BIST start until the BIST ends, which
-  takes about 10,260 cycles.
+* during memory BIST. For an accepted start, s_axis_tready falls at the second
+  clk edge after the handshake edge of the CTRL write (the reg_clk edge at
+  which bvalid rises) and rises again exactly 10,263 cycles later, at the
+  first edge after STATUS.BIST_DONE is set. A beat can still be accepted at
+  the edge at which it falls.
+
+A register-domain reset and a refused BIST start leave s_axis_tready
+unchanged. A core reset during BIST ends BIST, and the first rule applies.
 
 A beat offered while s_axis_tready is low waits, with s_axis_tvalid held high,
 until it is accepted. The sustained workload at 64 MS/s sees no cycle with
@@ -192,8 +198,8 @@ The residual port has no backpressure. Every accepted sample produces exactly
 one beat, in acceptance order. For a sample accepted at edge t, m_axis_tvalid
 is high and m_axis_tdata holds its residual {Q, I} in the cycle after edge
 t + 3, for one cycle. Since inputs are at least two cycles apart, m_axis_tvalid
-is never high in two consecutive cycles. m_axis_tdata keeps its last value
-while m_axis_tvalid is low.
+is never high in two consecutive cycles. What m_axis_tdata carries in the
+other cycles is given in `Outputs between transfers`_.
 
 The first output that uses a new comb appears at most S + 10 = 4,170 cycles
 after the acceptance of the last sample of the block that the update came
@@ -440,7 +446,8 @@ Requests that meet
    * - A register access during a core reset
      - An access to CTRL, STATUS or PLAN_INFO is held off (awready and wready,
        or arready, stay low) until the core leaves reset, and then completes
-       normally. Accesses to other registers complete as usual.
+       normally. A ready that rose before the reset took effect still
+       completes its transfer. Accesses to other registers complete as usual.
    * - The commit request is set in the reg_clk cycle of the core's
        acknowledge
      - The set wins and the request stays pending, so the next block end
@@ -462,6 +469,42 @@ Requests that meet
    * - A register-domain reset while the planner runs
      - The list of that run is not specified, and it is committed when the run
        ends. The host must run the planner again after the reset.
+
+Outputs between transfers
+=========================
+
+The data and response outputs are registers that load only with a transfer
+and are cleared by the reset of their own domain, so between transfers they
+hold the last one. A testbench can check them in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 26 34
+
+   * - Output
+     - Valid while
+     - In other cycles
+     - Reset
+   * - m_axis_tdata
+     - m_axis_tvalid is high
+     - the last residual beat
+     - 0 from the edge at which a core reset takes effect until the first
+       beat after it
+   * - s_axil_rdata, s_axil_rresp
+     - s_axil_rvalid is high
+     - the data and response of the last read
+     - 0 and OKAY from the edge at which a register-domain reset takes effect
+       until the next read response
+   * - s_axil_bresp
+     - s_axil_bvalid is high
+     - the response of the last write
+     - OKAY from the edge at which a register-domain reset takes effect until
+       the next write response
+
+The reset of the other domain changes none of them. s_axis_tready follows
+the rules of `Sample input`_ in every cycle. For example, a read of CONFIG
+followed by a register-domain reset leaves s_axil_rdata at the CONFIG value
+until the reset takes effect, and at 0 from then on.
 
 Resets
 ======

@@ -7,7 +7,7 @@ import os
 import sys
 
 from oshun_model import (ADDR_CARRIER, ADDR_CONFIG, ADDR_CTRL, ADDR_ID, ADDR_LINE, ADDR_PLAN_INFO,
-                         ADDR_STATUS, BINS, CARRIERS, CTRL_BIST_START, CTRL_COMMIT, CTRL_PLAN_START, LINES,
+                         ADDR_STATUS, BINS, CARRIERS, GROUPS, CTRL_BIST_START, CTRL_COMMIT, CTRL_PLAN_START, LINES,
                          ModelError, OshunCpd, STATUS_BIST_BUSY, STATUS_BIST_DONE, STATUS_BIST_FAIL,
                          STATUS_BIST_REFUSED, STATUS_COMMIT_PENDING, STATUS_LOOP_ENABLED,
                          STATUS_PLAN_BUSY, STATUS_PLAN_DONE, STATUS_PLAN_REFUSED, STATUS_UPDATE_COUNT,
@@ -48,6 +48,14 @@ PLAN_CYCLES = 50000
 RESET_IN_LIST_WRITE = 45900
 BIST_CYCLES = 10400
 END_CYCLES = 64
+
+# Update passes in clk cycles after the block end, kept 200 cycles clear of their ends
+PASS_CYCLES = BINS * GROUPS
+FIT_PASS = (200, PASS_CYCLES - 200)
+SYNTHESIS_PASS = (PASS_CYCLES + 200, 2 * PASS_CYCLES - 200)
+
+# Control word flag of a write that starts BIST
+ARG_BIST_START = 1 << 18
 
 # Downstream plan of 64 QAM carriers, 57 to 435 MHz on a 6 MHz raster
 QAM_PLAN = [228 + 24 * n for n in range(64)]
@@ -160,10 +168,13 @@ class Case:
         self.groups[-1][1] += samples
 
     def write(self, address, data, strobe=0xF):
+        bist_before = self.model.bist_busy
         response = self.model.write(address, data, strobe)
         arg = address | response << 16
         if strobe != 0xF:
             arg |= strobe << 20
+        if self.model.bist_busy and not bist_before:
+            arg |= ARG_BIST_START
         self.control.append(word(OP_WRITE, arg, data))
         self._span(AXI_SAMPLES)
         self._hold_time(AXI_CYCLES)
@@ -236,6 +247,37 @@ class Case:
         self.cycles += cycles + 4
         self._span(2)
 
+    def core_reset_in_pass(self, cycles, window):
+        """Core reset in traffic that takes effect inside `window`, in cycles after the last block end."""
+        block_end = None
+        for event in self.model.events:
+            if event["kind"] == "block_end":
+                block_end = event
+        if block_end is None or not self.model.pending or self.model.pending[-1][3] != "swap":
+            raise ModelError("%s: core reset at sample %d outside an update" % (self.name, self.samples))
+        effect = self.edge + 2 - block_end["edge"]
+        if not window[0] <= effect <= window[1]:
+            raise ModelError("%s: core reset %d cycles after the block end, outside %s" % (self.name, effect, window))
+        self.core_reset_in_traffic(cycles)
+
+    def run_to_edge(self, target):
+        """Run the stream so that the next sample is accepted exactly at edge `target`."""
+        if not self.timing_known:
+            raise ModelError("%s: edge %d after an interval of unknown length" % (self.name, target))
+        while target - self.edge >= 5:
+            self.run_to(self.samples + 1)
+        gap = target - self.edge
+        if not 2 <= gap <= 4:
+            raise ModelError("%s: edge %d missed, gap %d" % (self.name, target, gap))
+        self.next_gap = gap
+
+    def swap_edge(self):
+        """Edge from which playback reads see the pending swap; the banks swap at the edge before."""
+        swaps = [event[0] for event in self.model.pending if event[3] == "swap"]
+        if not swaps:
+            raise ModelError("%s: no swap pending at sample %d" % (self.name, self.samples))
+        return swaps[0]
+
     def register_reset(self, cycles):
         self.control.append(word(OP_REG_RESET, cycles, 0))
         self.model.register_reset()
@@ -285,17 +327,18 @@ class Case:
                 raise ModelError("%s: BIST start at sample %d too close to a period start" % (self.name, start))
 
     def set_markers(self):
-        used = set()
+        """Mark the last sample of each block whose update reaches the output; a core reset drops the update."""
+        waiting = None
         for event in self.model.events:
-            if event["kind"] != "update":
-                continue
-            label = event["label"]
-            last = event["last_sample"]
-            if label in used or label not in self.labels[last + 1:]:
-                continue
-            used.add(label)
-            self.markers.append((last, label))
-            self.stream[self.sample_words[last]][1] |= (label & 0xFF) << 16
+            if event["kind"] == "update":
+                waiting = (event["last_sample"], event["label"])
+            elif event["kind"] == "core_reset":
+                waiting = None
+            elif event["kind"] == "swap_applied" and waiting is not None and event["label"] == waiting[1]:
+                last, label = waiting
+                self.markers.append((last, label))
+                self.stream[self.sample_words[last]][1] |= (label & 0xFF) << 16
+                waiting = None
 
     def files(self):
         self.check_windows()
@@ -433,8 +476,11 @@ def case_reset_reg():
     case.write(ADDR_CTRL, CTRL_COMMIT)
     case.mark(1)
 
-    # Register-domain reset during the first update, a write in the first cycle after it
+    # Register-domain reset during the first update, a write in the first cycle after it.
+    # The reset follows a nonzero read and an SLVERR write, so that it visibly clears RDATA and BRESP.
     case.at(8191 + 700)
+    case.read(ADDR_CONFIG)
+    case.write(0x300, 0x12345678)
     case.register_reset(16)
     case.write(ADDR_CARRIER + 4 * 7, VALID | 1000)
     case.read(ADDR_CARRIER + 4 * 7)
@@ -746,8 +792,87 @@ def case_slow_source():
     return case
 
 
+def case_reset_update():
+    """Core resets in the fit pass, in the synthesis pass and at the bank swap, then BIST in traffic.
+
+    After each reset the forced commit and a whole update follow, so that every reset is followed
+    by residuals with a comb. The swap reset takes effect at the edge that registers the swap
+    request, one edge before the banks would swap. Before BIST, a CTRL write with every start bit
+    set but byte 0 not strobed must start nothing.
+    """
+    bins = plan_bins(QAM_PLAN)[:12]
+    case = Case("reset_update", LineSignal(CPD_LINES, 4, 6, 112), gaps_64msps(Random64(12)))
+    case.sync(1)
+    case.at(0)
+    write_lines(case, bins)
+    case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+    case.mark(1)
+
+    # Fit pass of update 1
+    restart = 8191 + 500
+    case.at(restart)
+    case.stall_ignore(True)
+    case.core_reset_in_pass(6, FIT_PASS)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.at(restart + 8)
+    case.stall_ignore(False)
+
+    # Forced commit and a whole update, then the synthesis pass of the next one
+    first = restart + 1
+    case.at(first + 8191 + 2600)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+    restart = first + 12287 + 1500
+    case.at(restart)
+    case.stall_ignore(True)
+    case.core_reset_in_pass(6, SYNTHESIS_PASS)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.at(restart + 8)
+    case.stall_ignore(False)
+
+    # The same, then the bank swap of the next update
+    first = restart + 1
+    case.at(first + 8191 + 2600)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+    case.run_to(first + 12287 + 1800)
+    case.run_to_edge(case.swap_edge() - 4)
+    restart = case.samples + 1
+    case.at(restart)
+    case.stall_ignore(True)
+    case.core_reset_in_traffic(6)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.at(restart + 8)
+    case.stall_ignore(False)
+
+    # A whole update, then the loop is disabled and BIST starts in traffic after the commit
+    first = restart + 1
+    case.at(first + 8191 + 2600)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+    case.write(ADDR_CONFIG, config_word(0, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+    case.at(first + 12287 + 80)
+    case.write(ADDR_CTRL, CTRL_COMMIT | CTRL_PLAN_START | CTRL_BIST_START, strobe=0xE)
+    case.read(ADDR_STATUS, 0xFFFF)
+    case.bist()
+    case.read(ADDR_STATUS, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_BIST_REFUSED)
+    case.stall_ignore(False)
+
+    # Loop enabled again: the fold restarts at the next k = 0, commits, then updates
+    restart = case.samples
+    case.at(restart + 500)
+    case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+    fold_start = restart + (BINS - case.model.phase) % BINS
+    case.at(fold_start + 8191 + 2600)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+    case.run_to(fold_start + 8191 + 3000)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_reg, case_config_midpass, case_planner,
-         case_bist, case_block256, case_saturate, case_slow_source, case_plan_edges, case_reset_planner]
+         case_bist, case_block256, case_saturate, case_slow_source, case_plan_edges, case_reset_planner,
+         case_reset_update]
 
 
 def main():
