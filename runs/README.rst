@@ -90,3 +90,12 @@ a figure that the run did not produce.
      - 0
      - 0 (router)
      - 861,295
+   * - r09_mutants_third_attempt
+     - (this commit)
+     - RTL mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
