@@ -178,11 +178,12 @@ include flow/views.mk
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
-# command, and the project's own checks on the routed design
+# Whole sign-off from a clean checkout: the layout to GDS, the views, the
+# sign-off command, and the project's own checks on the routed design.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
-	set -o pipefail; signoff run signoff/$(DESIGN).toml -j 8 | tee $(BUILD_DIR)/signoff.log
+	set -o pipefail; signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) check-floorplan equiv scan-shift xcheck integration-check CHECK_STAGE=final
 	grep -q '^both .*(met).*(met)$$' $(BUILD_DIR)/final/clock.rpt || (cat $(BUILD_DIR)/final/clock.rpt; exit 1)
