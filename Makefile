@@ -155,11 +155,11 @@ picture: $(PLACE)
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 
 picture-units: $(PLACE)
-	DEF=$(BUILD_DIR)/place/$(DESIGN).def PNG=$(BUILD_DIR)/place/units.png UNITS=1 QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD_DIR)/place/$(DESIGN).def PNG=$(BUILD_DIR)/place/units.png UNITS=1 WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/place/picture_units.log 2>&1
 
 picture-final: $(FINAL)
-	DEF=$(BUILD_DIR)/final/$(DESIGN).def PNG=$(BUILD_DIR)/final/$(DESIGN).png WIRES=1 QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD_DIR)/final/$(DESIGN).def PNG=$(BUILD_DIR)/final/$(DESIGN).png WIRES=1 WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
 # Static IR drop and the feed points for sign-off

@@ -56,4 +56,4 @@ if {[info exists ::env(UNITS)] && $::env(UNITS)} {
   }
 }
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 1000 $::env(PNG)
+  -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1000}] $::env(PNG)
