@@ -159,11 +159,11 @@ register arrivals at the slow corner.
      - slow corner
      - fast corner
    * - mean insertion, clk
-     - 1.758 ns
-     - 0.782 ns
+     - 1.759 ns
+     - 0.783 ns
    * - mean insertion, reg_clk
-     - 1.795 ns
-     - 0.772 ns
+     - 1.788 ns
+     - 0.770 ns
 
 Resets
 ======
@@ -260,52 +260,52 @@ without them 0.245 ns, the model being the more optimistic. A few ports:
      - Largest diff
    * - slow
      - s_axis_tvalid
-     - 1.085
-     - 1.099
-     - 0.538
-     - 0.525
+     - 1.091
+     - 1.106
+     - 0.532
+     - 0.519
      - 0.015
    * - slow
      - m_axis_tdata[0]
-     - 2.578
-     - 2.580
-     - 0.877
-     - 0.875
+     - 2.623
+     - 2.625
+     - 0.829
+     - 0.827
      - 0.002
    * - slow
      - s_axil_wdata[0]
-     - 5.228
-     - 5.234
-     - 0.482
+     - 5.246
+     - 5.252
+     - 0.481
      - 0.476
      - 0.006
    * - slow
      - s_axil_rvalid
      - 6.591
      - 6.601
-     - 0.472
-     - 0.463
+     - 0.473
+     - 0.464
      - 0.010
    * - fast
      - s_axis_tvalid
-     - 3.132
-     - 3.141
-     - 0.198
-     - 0.188
+     - 3.133
+     - 3.142
+     - 0.197
+     - 0.187
      - 0.010
    * - fast
      - m_axis_tdata[0]
-     - 3.357
-     - 3.353
-     - 0.319
-     - 0.321
-     - 0.004
+     - 3.376
+     - 3.373
+     - 0.297
+     - 0.300
+     - 0.003
    * - fast
      - s_axil_rvalid
-     - 7.005
-     - 7.009
-     - 0.158
-     - 0.154
+     - 7.004
+     - 7.008
+     - 0.159
+     - 0.155
      - 0.004
 
 Thirteen inputs reach no gate, the address bits 1:0 of both channels and the
@@ -316,7 +316,7 @@ free in the models.
 The integration check (``make integration-check``, also run in CI) reads only
 the committed LEF and Liberty with the kit's cell views, places the two
 copies as above with one divider for both reg_clk pins, and times their ports
-at both corners against the budgets. Its worst hold slack is 0.080 ns at the
+at both corners against the budgets. Its worst hold slack is 0.082 ns at the
 fast corner, on the register port. It fails on a copy of the LEF with one
 sample pin moved off the west edge, and on a copy of the slow Liberty without
 that pin's setup arc (``make integration-check-fails``).

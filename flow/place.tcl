@@ -14,6 +14,8 @@ source flow/fanout_tree.tcl
 build_fanout_tree [reset_tree_net u_core_reset] core_reset
 build_fanout_tree [reset_tree_net u_reg_reset] reg_reset
 build_fanout_tree [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] scan_enable
+# Cells made through the database join the supplies only here.
+global_connect
 
 global_placement -timing_driven -density $place_density
 
