@@ -91,7 +91,7 @@ a figure that the run did not produce.
      - 0 (router)
      - 861,295
    * - r09_mutants_third_attempt
-     - (this commit)
+     - a3848bf
      - RTL mutants
      - -
      - -
