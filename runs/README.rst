@@ -99,3 +99,12 @@ a figure that the run did not produce.
      - -
      - -
      - -
+   * - r10_release
+     - ad650a7, 166d802
+     - whole sign-off and release run
+     - +0.840
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 861,296
