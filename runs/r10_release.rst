@@ -66,7 +66,7 @@ DRC
 
 The density fill of the first whole run broke the fill rules of the kit's
 deck, and TM2.c asked for TopMetal2 density, which the macro cannot draw.
-The fill was redone in three steps (commits fb6e11b and 841d445), and the
+The fill was redone in two steps (commits fb6e11b and 841d445), and the
 locked limits no longer judge density at this level. The deck reported no
 metal1_pin_Offgrid marker in any sign-off run, so the band seen with the
 kit's own script (runs/r06_clock_tree_and_route.rst) needed no fix.
@@ -78,21 +78,49 @@ kit's own script (runs/r06_clock_tree_and_route.rst) needed no fix.
      - r07, commit 41c4bf7
      - fill of commit fb6e11b
      - release
-   * - M1Fil.a1, filler width
+   * - M1Fil.a1, Metal1 filler width
      - 78,049
      - 0
      - 0
-   * - M2Fil.b, filler space
+   * - M1Fil.b, Metal1 filler space
+     - 243,021
+     - 0
+     - 0
+   * - M2Fil.a1, Metal2 filler width
+     - 159,108
+     - 0
+     - 0
+   * - M2Fil.b, Metal2 filler space
      - 509,251
      - 0
      - 0
-   * - TM1Fil.a, filler width
+   * - M3Fil.a1, Metal3 filler width
+     - 88,698
+     - 6 (three L-shaped pieces)
+     - 0
+   * - M3Fil.b, Metal3 filler space
+     - 480,120
+     - 0
+     - 0
+   * - M4Fil.a1, Metal4 filler width
+     - 86,605
+     - 0
+     - 0
+   * - M4Fil.b, Metal4 filler space
+     - 642,902
+     - 0
+     - 0
+   * - M5Fil.a1, Metal5 filler width
+     - 64,463
+     - 0
+     - 0
+   * - M5Fil.b, Metal5 filler space
+     - 851,114
+     - 0
+     - 0
+   * - TM1Fil.a, TopMetal1 filler width
      - 3,860
      - 0
-     - 0
-   * - M3Fil.a1, filler width
-     - 0
-     - 6 (L-shaped pieces)
      - 0
    * - TM2.c, TopMetal2 density
      - 1
