@@ -189,9 +189,10 @@ The static IR drop of each rail is held to 3% of 1.2 V. It is computed with
 feeds only where the chip's TopMetal2 straps cross the TopMetal1 straps of
 the same net, one VDD and one VSS strap of TopMetal2 in every 100 um of
 height over the macro. The chip must provide that grid, or a denser one, with
-vias at every crossing of the same net. The macro's own drop on the workload
-is given in the README's table. The drop in the chip's grid up to those
-crossings adds to it, so the chip's share of the 3% is what the macro leaves.
+vias at every crossing of the same net. The macro's own static drop on the
+workload is 0.108% (1.29 mV) on the worse rail in the release sign-off. The
+drop in the chip's grid up to those crossings adds to it, so 2.89% of the 3%
+is left to the chip.
 
 Fill and density
 ================
