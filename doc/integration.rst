@@ -244,7 +244,10 @@ hold times hold the 5% on-chip variation but no clock uncertainty, and their
 clock-to-output times hold neither, so the chip SDC adds 0.23 ns of setup and
 0.05 ns of hold uncertainty and a 5% cell derate on both copies. The models
 were set against the macro's own port timing on the same database with the
-macro's constraints, one corner a session (``make views-compare``). With
+macro's constraints, one corner a session (``make views-compare``). The
+sign-off command reports the worst paths of each group, not the slack of
+every port, so this comparison uses the layout's own timing, whose worst
+setup slack at the slow corner (+0.858 ns) lies 0.018 ns above sign-off's. With
 those margins the largest difference over every timed port is 0.019 ns, and
 without them 0.245 ns, the model being the more optimistic. A few ports:
 
