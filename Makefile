@@ -70,7 +70,7 @@ $(SYNTH): $(call inputs,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/too
 	@grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
 
 # Layout stages, each from the database of the one before
-$(FLOORPLAN): $(SYNTH) $(call inputs,floorplan,flow/floorplan.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
+$(FLOORPLAN): $(SYNTH) $(call inputs,floorplan,flow/floorplan.tcl flow/pin_plan.txt $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log) || (tail -20 $(@D)/floorplan.log; exit 1)
 	@cat $(@D)/floorplan.rpt
@@ -135,11 +135,14 @@ early: $(PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def
 
 check-floorplan: $(PLACE)
+	tclsh flow/pin_plan.tcl $(BUILD_DIR)/place/pin_plan.txt
+	cmp flow/pin_plan.txt $(BUILD_DIR)/place/pin_plan.txt || (echo "flow/pin_plan.txt is not what flow/pin_plan.tcl writes"; exit 1)
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/place/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN|INFO)|targets missed'; exit $${PIPESTATUS[0]}
 
 # The check must fail on a layout with one fold bank flipped upside down,
-# and on one whose die is a row taller than the frozen outline.
+# on one whose die is a row taller than the frozen outline, and on one with a
+# sample pin a track off its planned centre.
 check-floorplan-fails: $(PLACE)
 	awk '!done && /$(FOLD_MACRO) .* N ;$$/ { sub(/ N ;$$/, " FS ;"); done = 1 } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/flipped.def
@@ -148,6 +151,11 @@ check-floorplan-fails: $(PLACE)
 	awk '/^DIEAREA/ { $$8 = $$8 + 3780 } { print }' $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/taller.def
 	! DEF=$(BUILD_DIR)/place/taller.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/taller.log 2>&1
 	grep '^FAIL outline/frozen' $(BUILD_DIR)/place/taller.log
+	awk '/^ *- s_axis_tdata\[5\] / { moving = 1 } moving && /FIXED/ { $$5 = $$5 + 420; moving = 0 } { print }' \
+	  $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/pin_moved.def
+	! cmp -s $(BUILD_DIR)/place/$(DESIGN).def $(BUILD_DIR)/place/pin_moved.def
+	! DEF=$(BUILD_DIR)/place/pin_moved.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/pin_moved.log 2>&1
+	grep '^FAIL pins/plan' $(BUILD_DIR)/place/pin_moved.log
 
 # Pictures of the placed and the routed layout
 picture: $(PLACE)

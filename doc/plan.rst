@@ -594,8 +594,8 @@ insertion delay does not eat into them.
      - 0.33 ns
      - 7.19 ns
 
-The residual leaves from registers beside the east pins, and the middle stage
-of the output pipeline carries the bus across the die.
+The residual leaves from registers near the north channel, and buffers carry
+the bus to the east pins.
 
 Clock insertion
 ---------------
@@ -827,37 +827,68 @@ read-modify-write logic sits under the fold banks.
 Pins
 ----
 
+Every signal pin has a fixed place, because the chip places the macro from
+its views and routes to the pins without opening it. The pin plan
+(flow/pin_plan.txt, written by flow/pin_plan.tcl) gives each pin its edge,
+layer and centre, the floorplan places exactly those, and the floorplan check
+fails on any pin off the plan. The pin placer is not used.
+
+Each interface is one group with its bits in ascending order at a pitch of
+3.36 um. That pitch is 7 tracks of 0.48 um and 8 tracks of 0.42 um. The macro
+has Metal2 tracks every 0.48 um and Metal3 tracks every 0.42 um, while the
+kit's own track file uses the opposite pitches, so a pin stays on a track in
+either grid once the chip puts the macro's origin on a multiple of 3.36 um.
+Each pin is 0.2 um wide, the least width of its layer, and reaches 0.72 um
+into the die, which gives it the least metal area. Positions are pin centres
+along the edge, from the lower left corner of the macro.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 15 15
+   :widths: 12 44 10 34
 
    * - Edge
-     - Pins
-     - Count
+     - Pins, in order
      - Layer
+     - Centres
    * - west
-     - s_axis_tvalid, s_axis_tready, s_axis_tdata
-     - 26
+     - s_axis_tvalid, s_axis_tready, s_axis_tdata[0] to [23], from south to
+       north
      - Metal3
+     - y = 147.84 to 231.84 um
    * - east
-     - m_axis_tvalid, m_axis_tdata
-     - 25
+     - m_axis_tvalid, m_axis_tdata[0] to [23], from south to north
      - Metal3
-   * - south, southwest end
-     - clk, reg_clk, rst_n, reg_rst_n, 10 um apart
-     - 4
+     - y = 1,135.68 to 1,216.32 um
+   * - south
+     - clk, reg_clk, rst_n, reg_rst_n, 10.08 um apart
      - Metal2
-   * - south, west of the synthesis banks
-     - AXI4-Lite port, scan_en, test_mode, scan_in, scan_out
-     - 124
+     - x = 26.88 to 57.12 um
+   * - south
+     - register port by AXI channel: s_axil_awvalid, awready, awaddr[0] to
+       [11], then wvalid, wready, wdata[0] to [31], wstrb[0] to [3], then
+       bvalid, bready, bresp[0] and [1], then arvalid, arready, araddr[0] to
+       [11], then rvalid, rready, rdata[0] to [31], rresp[0] and [1]
      - Metal2
+     - x = 90.72 to 443.52 um
+   * - south
+     - scan_en, test_mode, scan_in[0] to [7], scan_out[0] to [7]
+     - Metal2
+     - x = 453.60 to 510.72 um
    * - north
      - none, the edge abuts the demodulators' SRAMs
-     - 0
+     -
      -
 
-The 124 south pins share the 684 um from x = 55 to 739 um, about 5.5 um
-apart.
+The positions follow the data flow and the placement of release 1.0. There
+the registers that take the samples sat between y = 160 and 215 um, beside
+the read port of the synthesis banks, so the sample pins are centred on that
+height and their paths run straight east. The registers that drive the
+residual sat near the north channel between y = 1,150 and 1,230 um, so the
+residual pins sit at that height on the east edge, below the fold banks. The
+clock and reset pins stay at the southwest end beside the node's clock
+generator, as in 1.0. The register port follows them under the southwest
+group, whose register port logic lay between x = 100 and 580 um, and the test
+pins come last, well west of the synthesis banks at x = 748.80 um.
 
 Regions
 -------

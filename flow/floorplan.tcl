@@ -319,24 +319,45 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 }
 
 # Pins
-# The clock and reset pins stand at the southwest end of the south edge, clk
-# first, beside the node's clock generator.
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# Every signal pin stands where the pin plan puts it, so that the chip can
+# rely on its position. The plan's reasons are in the specification, section
+# Floorplan.
+set plan_pins [dict create]
+set channel [open $pin_plan]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  return $names
+  lassign $line name edge layer centre
+  dict set plan_pins $name [list $edge $layer $centre]
 }
-set x [expr {$core_lx + 10.0}]
-foreach name $pins_south_order {
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + 10.0}]
+close $channel
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && ![dict exists $plan_pins [$port getName]]} {
+    error "[$port getName] is not in the pin plan"
+  }
 }
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
-set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:[expr {$x + 5.0}]-[expr {$comb_x - 10.0}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* -corner_avoidance 20
+dict for {name entry} $plan_pins {
+  lassign $entry edge layer centre
+  switch $edge {
+    south {
+      set location [list $centre 0]
+      set size [list $pin_width $pin_depth]
+    }
+    west {
+      set location [list 0 $centre]
+      set size [list $pin_depth $pin_width]
+    }
+    east {
+      set location [list $die_width $centre]
+      set size [list $pin_depth $pin_width]
+    }
+    default {
+      error "$name is planned on the $edge edge"
+    }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
 
 save_stage floorplan
 

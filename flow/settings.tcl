@@ -52,12 +52,11 @@ set lane_density 0.55
 set lane_gap 30.0
 set wrapper_depth 30.0
 set southwest_units {u_regs u_planner u_mbist u_core_reset u_reg_reset}
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-set pins_west {s_axis_*}
-set pins_east {m_axis_*}
-set pins_south_order {clk reg_clk rst_n reg_rst_n}
-set pins_south {s_axil_* scan_en test_mode scan_in* scan_out*}
+# Pins are 0.2 um wide, the layers' least width, and reach 0.72 um into the
+# die, which gives them the least area of Metal2 and Metal3.
+set pin_plan flow/pin_plan.txt
+set pin_width 0.2
+set pin_depth 0.72
 set signal_layers Metal1-Metal5
 
 # Scan

@@ -191,6 +191,48 @@ set first [lindex [lsort -integer -index 0 $south_pins] 0]
 verdict [expr {[lindex $first 1] eq "clk" && [microns [lindex $first 0]] < 100.0}] pins/clock \
   "westmost south pin [lindex $first 1] at x = [microns [lindex $first 0]] um"
 
+# Pin plan
+# Every signal pin must stand at its planned edge, layer and centre, with the
+# planned size, and the plan must hold no pin that the layout lacks.
+set planned [dict create]
+set channel [open $pin_plan]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*(#|$)} $line]} {
+    dict set planned [lindex $line 0] [lrange $line 1 3]
+  }
+}
+close $channel
+set off_plan {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$port getName]
+  set box [$port getBBox]
+  set edge [edge_of $port]
+  if {$edge in {south north}} {
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set size [list [microns [$box dx]] [microns [$box dy]]]
+  } else {
+    set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set size [list [microns [$box dy]] [microns [$box dx]]]
+  }
+  set layers [lsort -unique [lmap pin [$port getBPins] {
+    lmap shape [$pin getBoxes] { [$shape getTechLayer] getName }
+  }]]
+  set found [list $edge [join $layers] [format %.2f $centre]]
+  if {![dict exists $planned $name]} {
+    lappend off_plan "$name not in the plan"
+  } elseif {$found ne [dict get $planned $name] || $size ne [list $pin_width $pin_depth]} {
+    lappend off_plan "$name at {$found} size {$size} against {[dict get $planned $name]}"
+  }
+  dict unset planned $name
+}
+foreach name [dict keys $planned] {
+  lappend off_plan "$name missing"
+}
+verdict [expr {![llength $off_plan]}] pins/plan "[llength $off_plan] pins off the plan $pin_plan [lrange $off_plan 0 2]"
+
 # Grid layers
 # Supplies use Metal1 rails, Metal4 and Metal5 at the SRAMs and TopMetal1
 # straps, and TopMetal2 stays empty for the chip.
