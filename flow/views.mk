@@ -46,13 +46,16 @@ views-compare: $(BUILD_DIR)/compare.rst
 integration-check: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 	mkdir -p $(INTEGRATION_DIR)
 	for corner in $(VIEW_CORNERS); do \
-	  CHECK_CORNER=$$corner CHECK_DIR=$(INTEGRATION_DIR) $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/$$corner.log); \
+	  route=$$(test $$corner = slow && echo 1); \
+	  CHECK_CORNER=$$corner CHECK_ROUTE=$$route CHECK_DIR=$(INTEGRATION_DIR) \
+	    $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/$$corner.log); \
 	  status=$$?; grep -h '^PASS\|^FAIL\|^INFO\|^INTEGRATION\|rror' $(INTEGRATION_DIR)/$$corner.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
 # The check must fail on an abstract with one sample pin moved off the west
-# edge, and on a model without the setup arc of that pin.
+# edge, on one that obstructs every layer over the whole outline as release
+# 1.0 did, and on a model without the setup arc of that pin.
 integration-check-fails: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 	mkdir -p $(INTEGRATION_DIR)
 	awk '/PIN s_axis_tvalid$$/ { moving = 1 } moving && $$1 == "RECT" { $$2 += 20; $$4 += 20; moving = 0 } { print }' \
@@ -61,6 +64,13 @@ integration-check-fails: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 	! CHECK_CORNER=slow CHECK_DIR=$(INTEGRATION_DIR) CHECK_LEF=$(INTEGRATION_DIR)/pin_moved.lef \
 	  $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/pin_moved.log)
 	grep '^FAIL abstract: s_axis_tvalid' $(INTEGRATION_DIR)/pin_moved.log
+	awk '/^  SIZE/ { outline = "0 0 " $$2 " " $$4 } /^  OBS/ { inside = 1 } /^  END$$/ { inside = 0 } \
+	  inside && $$1 == "RECT" { next } { print } inside && $$1 == "LAYER" { print "     RECT  " outline " ;" }' \
+	  views/$(DESIGN).lef > $(INTEGRATION_DIR)/whole_outline.lef
+	! cmp -s views/$(DESIGN).lef $(INTEGRATION_DIR)/whole_outline.lef
+	! CHECK_CORNER=slow CHECK_ROUTE=1 CHECK_DIR=$(INTEGRATION_DIR) CHECK_LEF=$(INTEGRATION_DIR)/whole_outline.lef \
+	  $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/whole_outline.log)
+	grep '^FAIL abstract: s_axis_tvalid is obstructed on Metal3' $(INTEGRATION_DIR)/whole_outline.log
 	awk '/pin\("s_axis_tvalid"\)/ { inside = 1 } \
 	  inside && /^      timing\(\) \{/ { group = ""; depth = 0; collecting = 1 } \
 	  collecting { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \

@@ -101,59 +101,145 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# Only TopMetal2 is free over the macro.
-set blocked {}
-foreach box [$master getObstructions] {
-  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-    lappend blocked [[$box getTechLayer] getName]
+# Obstructions
+# Metal1 to TopMetal1 must be blocked over the outline except for a window
+# around each pin on the pin's own layer, one least spacing of that layer
+# wide, and TopMetal2 must stay open. No obstruction may come within that
+# spacing of a pin, so that the chip's router reaches every signal pin on its
+# own layer and every supply pin from TopMetal2.
+proc union_area {rects} {
+  set edges {}
+  foreach rect $rects {
+    lappend edges [lindex $rect 1] [lindex $rect 3]
   }
-  if {[[$box getTechLayer] getName] eq "TopMetal2"} {
-    fail "abstract: obstruction on TopMetal2"
+  set area 0.0
+  set edges [lsort -integer -unique $edges]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set spans {}
+    foreach rect $rects {
+      lassign $rect lx ly ux uy
+      if {$ly <= $low && $uy >= $high} {
+        lappend spans [list $lx $ux]
+      }
+    }
+    set x ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span lx ux
+      if {$x eq "" || $lx > $x} {
+        set start $lx
+      } else {
+        set start $x
+      }
+      if {$x eq "" || $ux > $x} {
+        set area [expr {$area + double($ux - $start) * ($high - $low)}]
+        set x $ux
+      }
+    }
+  }
+  return $area
+}
+
+set tech [ord::get_db_tech]
+set obstructions [dict create]
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[dict exists $obstructions TopMetal2]} {
+  fail "abstract: obstruction on TopMetal2"
+}
+set windows [dict create]
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      set spacing [[$tech findLayer $layer] getSpacing]
+      set window [list [expr {max(0, [$box xMin] - $spacing)}] [expr {max(0, [$box yMin] - $spacing)}] \
+        [expr {min($width, [$box xMax] + $spacing)}] [expr {min($height, [$box yMax] + $spacing)}]]
+      dict lappend windows $layer $window
+      if {![dict exists $obstructions $layer]} {
+        continue
+      }
+      foreach rect [dict get $obstructions $layer] {
+        lassign $rect lx ly ux uy
+        if {$lx < [lindex $window 2] && $ux > [lindex $window 0] && $ly < [lindex $window 3] && $uy > [lindex $window 1]} {
+          fail "abstract: [$mterm getName] is obstructed on $layer within [expr {double($spacing) / $units}] um"
+          break
+        }
+      }
+    }
   }
 }
+set outline_area [expr {double($width) * $height}]
 foreach layer [concat $signal_layers TopMetal1] {
-  if {$layer ni $blocked} {
-    fail "abstract: $layer is open over the macro"
+  set open 0.0
+  if {[dict exists $windows $layer]} {
+    set open [union_area [dict get $windows $layer]]
+  }
+  set blocked 0.0
+  if {[dict exists $obstructions $layer]} {
+    set blocked [union_area [dict get $obstructions $layer]]
+  }
+  if {$blocked + $open < $outline_area - 1.0} {
+    fail [format "abstract: %.1f um2 of %s is open over the macro outside the pin windows" \
+      [expr {($outline_area - $blocked - $open) / $units / $units}] $layer]
   }
 }
 
 if {!$failures} {
-  puts "PASS abstract: $signal_pins signal pins on their edges, supplies on TopMetal1, only TopMetal2 open"
+  puts "PASS abstract: $signal_pins signal pins on their edges, supplies on TopMetal1, Metal1 to TopMetal1 blocked but for the pin windows, TopMetal2 open"
 }
 
 # Chip floorplan
 # The copies stand side by side in R0, each with its decimator to the west,
 # the residual leaving east and the demodulators' SRAMs along the north edge.
 # The clock root and the divider sit midway between the copies' clock pins.
+# Each copy's origin lies on a multiple of 3.36 um, as the integration notes
+# ask, which puts every pin on the chip's tracks.
 proc microns {value} {
   global units
   expr {double($value) / $units}
 }
+proc on_grid {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+set origin_step 3.36
 set spacing 400.0
-set margin 200.0
+set margin [on_grid 200.0 $origin_step]
 set copy_width [microns $width]
 set copy_height [microns $height]
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set die_width [expr {2 * $margin + 2 * $copy_width + $spacing}]
+set second_x [on_grid [expr {$margin + $copy_width + $spacing}] $origin_step]
+set die_width [expr {$second_x + $copy_width + $margin}]
 set die_height [expr {2 * $margin + $copy_height + $sram_height}]
+set core_origin 10.0
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 10 10 [expr {$die_width - 10}] [expr {$die_height - 10}]] -site CoreSite
+  -core_area [list $core_origin $core_origin [expr {$die_width - 10}] [expr {$die_height - 10}]] -site CoreSite
 source $platform/make_tracks.tcl
 
-set x $margin
-foreach copy $copies {
+foreach copy $copies x [list $margin $second_x] {
   place_inst -name $copy -location [list $x $margin] -status FIRM
   foreach slot {0 1} {
     place_inst -name ${copy}_demodulator$slot -cell $sram -orientation MX -status FIRM \
       -location [list [expr {$x + $slot * ($copy_width - $sram_width)}] [expr {$margin + $copy_height}]]
   }
   set clock_x($copy) $x
-  set x [expr {$x + $copy_width + $spacing}]
 }
-set row [expr {$margin - 30.24}]
-set middle [expr {round(($clock_x(u_return0) + $clock_x(u_return1)) / 2 / 0.48) * 0.48}]
+
+# Chip cells stand on the rows and sites, eight rows below the copies.
+set row_height 3.78
+set site_width 0.48
+proc on_row {value} {
+  global core_origin row_height
+  expr {$core_origin + floor(($value - $core_origin) / $row_height) * $row_height}
+}
+proc on_site {value} {
+  global core_origin site_width
+  expr {$core_origin + round(($value - $core_origin) / $site_width) * $site_width}
+}
+set row [on_row [expr {$margin - 30.24}]]
+set middle [on_site [expr {($clock_x(u_return0) + $clock_x(u_return1)) / 2}]]
 foreach {name column level} {
   u_clock_root      -20.16 0
   u_clock_match       0.0  0
@@ -163,16 +249,18 @@ foreach {name column level} {
   u_reg_clock_trunk  20.16 1
   u_divider_toggle    0.0  2
 } {
-  place_inst -name $name -location [list [expr {$middle + $column}] [expr {$row - 3.78 * $level}]]
+  place_inst -name $name -location [list [expr {$middle + $column}] [expr {$row - $row_height * $level}]]
 }
 foreach copy $copies {
   set suffix [string range $copy 2 end]
-  place_inst -name u_clock_$suffix -location [list [expr {$clock_x($copy) + 20.16}] $row]
-  place_inst -name u_reg_clock_$suffix -location [list [expr {$clock_x($copy) + 20.16}] [expr {$row - 3.78}]]
+  place_inst -name u_clock_$suffix -location [list [on_site [expr {$clock_x($copy) + 20.16}]] $row]
+  place_inst -name u_reg_clock_$suffix -location [list [on_site [expr {$clock_x($copy) + 20.16}]] [expr {$row - $row_height}]]
 }
 
-# Nothing may stand against a pin: each chip port is put just outside the pin
-# it drives or reads, and that spot must be free.
+# Nothing may stand against a pin: each chip port stands 20 um out from the
+# pin that it drives or reads, beyond the recommended halo, on the pin's
+# layer and track, and the path between them must be free.
+set reach [expr {20 * $units}]
 set block [ord::get_db_block]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -180,6 +268,7 @@ foreach inst [$block getInsts] {
 }
 foreach copy $copies {
   set inst [$block findInst $copy]
+  set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
@@ -189,20 +278,25 @@ foreach copy $copies {
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
     set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-    set outline [$inst getBBox]
+    set path [list $x $y $x $y]
     if {[$shape xMin] == [$outline xMin]} {
-      set x [expr {[$shape xMin] - $units}]
+      set x [expr {[$shape xMin] - $reach}]
+      set path [list $x $y [$shape xMin] $y]
     } elseif {[$shape xMax] == [$outline xMax]} {
-      set x [expr {[$shape xMax] + $units}]
+      set x [expr {[$shape xMax] + $reach}]
+      set path [list [$shape xMax] $y $x $y]
     } elseif {[$shape yMin] == [$outline yMin]} {
-      set y [expr {[$shape yMin] - $units}]
+      set y [expr {[$shape yMin] - $reach}]
+      set path [list $x $y $x [$shape yMin]]
     } elseif {[$shape yMax] == [$outline yMax]} {
-      set y [expr {[$shape yMax] + $units}]
+      set y [expr {[$shape yMax] + $reach}]
+      set path [list $x [$shape yMax] $x $y]
     }
+    lassign $path path_lx path_ly path_ux path_uy
     foreach entry $boxes {
       lassign $entry other box
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        fail "floorplan: $copy/[[$iterm getMTerm] getName] is covered by $other"
+      if {$path_ux > [$box xMin] && $path_lx < [$box xMax] && $path_uy > [$box yMin] && $path_ly < [$box yMax]} {
+        fail "floorplan: the way to $copy/[[$iterm getMTerm] getName] crosses $other"
       }
     }
     foreach bterm [$net getBTerms] {
@@ -211,7 +305,7 @@ foreach copy $copies {
   }
 }
 if {!$failures} {
-  puts "PASS floorplan: every pin of both copies faces free space, demodulator SRAMs on the north edges"
+  puts "PASS floorplan: the way to every pin of both copies is free, demodulator SRAMs on the north edges"
 }
 set port [[$block findBTerm clk] getName]
 place_pin -pin_name $port -layer Metal2 -location [list [expr {$middle - 40}] 0.36]
@@ -379,6 +473,49 @@ foreach copy $copies {
       incr failures
     }
     puts [format "%s clocks: %s reg_clk %.3f ns after clk (%s, %s)" $verdict $copy $offset $side $corner]
+  }
+}
+
+# Chip routing
+# Every net of the chip, which reaches every signal pin of both copies, is
+# routed globally and then in detail over the copies' abstract. The router
+# must find access to every pin and leave no DRC marker. Note that the router
+# lets a wire overlap an instance's obstruction where that covers one of the
+# instance's pins, so it does not see a pin buried in an obstruction. The
+# window test of the abstract above catches that case.
+if {[info exists ::env(CHECK_ROUTE)] && $::env(CHECK_ROUTE) eq "1"} {
+  set drc_report $::env(CHECK_DIR)/route_drc.rpt
+  file delete $drc_report
+  set_routing_layers -signal Metal2-Metal5
+
+  set started [clock seconds]
+  if {[catch {global_route} message]} {
+    fail "route: global routing stopped: $message"
+  } elseif {[catch {detailed_route -output_drc $drc_report -verbose 0} message]} {
+    fail "route: detailed routing stopped: $message"
+  } elseif {![file exists $drc_report]} {
+    fail "route: the router wrote no DRC report"
+  } else {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    set routed 0
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+      } else {
+        incr routed
+      }
+    }
+    if {$markers || [llength $unrouted]} {
+      fail "route: $markers DRC markers, [llength $unrouted] nets without wires [lrange $unrouted 0 3]"
+    } else {
+      puts "PASS route: $routed nets to both copies routed in detail, no DRC marker ([expr {[clock seconds] - $started}] s)"
+    }
   }
 }
 
