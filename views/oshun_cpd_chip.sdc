@@ -10,7 +10,7 @@
 #   set oshun_corner slow
 
 # Mean clock arrival at the registers of a copy after its clock pin, in ns
-set oshun_insertion {slow {clk 1.759 reg_clk 1.788} fast {clk 0.783 reg_clk 0.770}}
+set oshun_insertion {slow {clk 1.709 reg_clk 1.792} fast {clk 0.770 reg_clk 0.768}}
 set oshun_clk_insertion [dict get $oshun_insertion $oshun_corner clk]
 set oshun_reg_clk_insertion [dict get $oshun_insertion $oshun_corner reg_clk]
 
