@@ -1,15 +1,15 @@
 name,figure,value
 oshun_cpd,bench_stall_cycles,0
 oshun_cpd,bench_update_cycles,4168
-oshun_cpd,cell_area_um2,861296
+oshun_cpd,cell_area_um2,851315
 oshun_cpd,core_area_um2,2.19001e+06
 oshun_cpd,die_area_um2,2.2828e+06
 oshun_cpd,excepted_endpoints,0
 oshun_cpd,exceptions,3
-oshun_cpd,hold_slack_ns,0.106364
+oshun_cpd,hold_slack_ns,0.116565
 oshun_cpd,period_ns,7.518
-oshun_cpd,power_mw,36.3282
-oshun_cpd,setup_slack_ns,0.839687
+oshun_cpd,power_mw,36.2894
+oshun_cpd,setup_slack_ns,0.704345
 oshun_cpd,synth_cells,43496
 oshun_cpd,timed_endpoints,39414
-oshun_cpd,wire_length_um,2.86437e+06
+oshun_cpd,wire_length_um,2.85526e+06
