@@ -75,17 +75,35 @@ resets and the scan ports are on the south edge, with clk, reg_clk, rst_n and
 reg_rst_n at its west end beside the node's clock generator. Neither copy is
 mirrored, since the pin edges follow the data flow of the receiver.
 
-The LEF blocks Metal1 to TopMetal1 over the whole outline, so the chip routes
-across the macro only on TopMetal2. We recommend a halo of 10 um on the west,
-south and east edges, which keeps the chip's cells off the pin access and
-leaves room for the buffers that meet each pin. The north edge needs no halo
-beyond the SRAMs' own.
+Place each copy with its origin on a multiple of 3.36 um in both directions.
+The signal pins stand on multiples of 3.36 um along their edges, so they then
+lie on the chip's Metal2 and Metal3 tracks, whether these run every 0.42 um
+or every 0.48 um. We recommend a halo of 10 um on the west, south and east
+edges, which keeps the chip's cells off the pin access and leaves room for
+the buffers that meet each pin. The north edge needs no halo beyond the
+SRAMs' own.
+
+The LEF blocks Metal1 to TopMetal1 over the outline, so the chip routes
+across the macro only on TopMetal2. Each obstruction is cut back around every
+pin on the pin's own layer, by one least spacing of that layer: 0.21 um
+around the signal pins on Metal2 and Metal3, and 1.64 um around the supply
+pins on TopMetal1. A signal pin is 0.2 um wide and reaches 0.72 um into the
+die, so its window is 0.62 um wide and 0.93 um deep, and the chip's router
+reaches the pin on its own layer from outside the outline. Nothing of the
+macro but the pin's own net comes closer to a pin than that spacing, and the
+fill keeps 2 um clear of the die edge, so a wire that the chip draws inside a
+window meets only the pin. The TopMetal1 windows leave every supply strap
+open to vias from TopMetal2.
 
 Pins
 ====
 
-The pin list in views/ gives every pin. Signal pins are on Metal3 on the west
-and east edges and on Metal2 on the south edge.
+The pin list in views/ gives every pin with its edge, layer and centre. The
+positions come from the macro's pin plan, and a new layout of the macro keeps
+them. Every interface is one group with its bits in ascending order, one pin
+every 3.36 um, on Metal3 on the west and east edges and on Metal2 on the south
+edge. The specification gives the reasons for each position (section
+Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -97,27 +115,31 @@ and east edges and on Metal2 on the south edge.
      - Clock
      - Budget
    * - samples in
-     - s_axis_tvalid, s_axis_tready, s_axis_tdata[23:0]
+     - s_axis_tvalid, s_axis_tready, s_axis_tdata[0] to [23], from
+       y = 147.84 to 231.84 um
      - west
      - clk
      - 2.7 ns
    * - residual out
-     - m_axis_tvalid, m_axis_tdata[23:0]
+     - m_axis_tvalid, m_axis_tdata[0] to [23], from y = 1,135.68 to
+       1,216.32 um
      - east
      - clk
      - 3.4 ns
    * - register port
-     - s_axil_* (AXI4-Lite, 32-bit data, 12-bit address)
+     - s_axil_* (AXI4-Lite, 32-bit data, 12-bit address) by channel (AW, W,
+       B, AR, R), from x = 90.72 to 443.52 um
      - south
      - reg_clk
      - 7.5 ns
    * - clocks and resets
-     - clk, reg_clk, rst_n, reg_rst_n, from x = 25.9 um
+     - clk, reg_clk, rst_n, reg_rst_n, from x = 26.88 to 57.12 um
      - south
      -
      - see below
    * - test
-     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - scan_en, test_mode, scan_in[0] to [7], scan_out[0] to [7], from
+       x = 453.60 to 510.72 um
      - south
      - clk
      - 1.88 ns
@@ -130,8 +152,8 @@ Clocks
 
 The chip provides both clocks from the node's clock generator:
 
-* clk at 133 MHz (7.518 ns) on the clk pin, at x = 25.9 um on the south edge,
-* reg_clk, clk divided by two, on the reg_clk pin at x = 36.0 um. The host and
+* clk at 133 MHz (7.518 ns) on the clk pin, at x = 26.88 um on the south edge,
+* reg_clk, clk divided by two, on the reg_clk pin at x = 36.96 um. The host and
   both copies share this register clock, from one divider.
 
 At the pins of each copy, every rising edge of reg_clk must lie within 0.1 ns
@@ -142,8 +164,8 @@ between the two clocks inside the macro, so a larger misalignment would pass
 the chip's timing and still fail in silicon. The chip SDC therefore gives a
 procedure, oshun_clock_alignment, that reports the offset at both pins of
 each copy once the chip's tree is built. The integration check below placed
-both clock pins on one tree with a matching cell and read 0.066 ns at the
-slow corner and 0.026 ns at the fast one.
+both clock pins on one tree with a matching cell and read 0.074 ns at the
+slow corner and 0.030 ns at the fast one.
 
 Inside the macro both trees are built to one insertion delay. The chip
 balances its tree to the mean arrival at the macro's registers after each
@@ -159,11 +181,11 @@ register arrivals at the slow corner.
      - slow corner
      - fast corner
    * - mean insertion, clk
-     - 1.759 ns
-     - 0.783 ns
-   * - mean insertion, reg_clk
-     - 1.788 ns
+     - 1.709 ns
      - 0.770 ns
+   * - mean insertion, reg_clk
+     - 1.792 ns
+     - 0.768 ns
 
 Resets
 ======
@@ -190,8 +212,8 @@ feeds only where the chip's TopMetal2 straps cross the TopMetal1 straps of
 the same net, one VDD and one VSS strap of TopMetal2 in every 100 um of
 height over the macro. The chip must provide that grid, or a denser one, with
 vias at every crossing of the same net. The macro's own static drop on the
-workload is 0.108% (1.29 mV) on the worse rail in the release sign-off. The
-drop in the chip's grid up to those crossings adds to it, so 2.89% of the 3%
+workload is 0.065% (0.78 mV) on the worse rail in the release sign-off. The
+drop in the chip's grid up to those crossings adds to it, so 2.93% of the 3%
 is left to the chip.
 
 Fill and density
@@ -212,23 +234,23 @@ release run) gives these densities over the macro:
      - drawn
      - with fill
    * - Activ
-     - 34.1%
-     - 36.2%
+     - 34.0%
+     - 36.0%
    * - Metal1
-     - 27.2%
-     - 39.6%
+     - 27.1%
+     - 39.5%
    * - Metal2
-     - 11.0%
-     - 34.8%
+     - 10.9%
+     - 34.7%
    * - Metal3
      - 13.2%
-     - 36.1%
+     - 35.7%
    * - Metal4
      - 11.0%
-     - 40.6%
+     - 40.4%
    * - Metal5
      - 5.8%
-     - 47.2%
+     - 47.0%
    * - TopMetal1
      - 5.5%
      - 35.1%
@@ -247,9 +269,10 @@ were set against the macro's own port timing on the same database with the
 macro's constraints, one corner a session (``make views-compare``). The
 sign-off command reports the worst paths of each group, not the slack of
 every port, so this comparison uses the layout's own timing, whose worst
-setup slack at the slow corner (+0.858 ns) lies 0.018 ns above sign-off's. With
-those margins the largest difference over every timed port is 0.019 ns, and
-without them 0.245 ns, the model being the more optimistic. A few ports:
+setup slack at the slow corner (+0.744 ns) lies 0.040 ns above sign-off's.
+With those margins the largest difference over every timed port is
+0.036 ns (rst_n setup at the slow corner), and without them 0.266 ns, the
+model being the more optimistic. A few ports:
 
 .. list-table:: Port slack in ns, functional mode
    :header-rows: 1
@@ -264,66 +287,83 @@ without them 0.245 ns, the model being the more optimistic. A few ports:
      - Largest diff
    * - slow
      - s_axis_tvalid
-     - 1.091
-     - 1.106
-     - 0.532
-     - 0.519
-     - 0.015
+     - 1.112
+     - 1.122
+     - 0.540
+     - 0.531
+     - 0.009
    * - slow
      - m_axis_tdata[0]
-     - 2.623
-     - 2.625
-     - 0.829
-     - 0.827
-     - 0.002
+     - 2.381
+     - 2.383
+     - 1.036
+     - 1.033
+     - 0.003
    * - slow
      - s_axil_wdata[0]
-     - 5.246
-     - 5.252
-     - 0.481
-     - 0.476
-     - 0.006
+     - 5.520
+     - 5.533
+     - 0.455
+     - 0.443
+     - 0.013
    * - slow
      - s_axil_rvalid
-     - 6.591
-     - 6.601
-     - 0.473
-     - 0.464
-     - 0.010
+     - 6.518
+     - 6.527
+     - 0.518
+     - 0.510
+     - 0.008
    * - fast
      - s_axis_tvalid
-     - 3.133
-     - 3.142
-     - 0.197
-     - 0.187
-     - 0.010
+     - 3.156
+     - 3.162
+     - 0.180
+     - 0.174
+     - 0.006
    * - fast
      - m_axis_tdata[0]
-     - 3.376
-     - 3.373
-     - 0.297
-     - 0.300
-     - 0.003
+     - 3.257
+     - 3.256
+     - 0.404
+     - 0.405
+     - 0.001
    * - fast
      - s_axil_rvalid
-     - 7.004
-     - 7.008
-     - 0.159
-     - 0.155
-     - 0.004
+     - 6.975
+     - 6.978
+     - 0.201
+     - 0.198
+     - 0.003
 
 Thirteen inputs reach no gate, the address bits 1:0 of both channels and the
 write-data bits that no register field uses, so the models give them no arcs
 and the LEF no gate area. The test ports are timed with scan_en and test_mode
 free in the models.
 
+Integration check
+=================
+
 The integration check (``make integration-check``, also run in CI) reads only
-the committed LEF and Liberty with the kit's cell views, places the two
-copies as above with one divider for both reg_clk pins, and times their ports
-at both corners against the budgets. Its worst hold slack is 0.082 ns at the
-fast corner, on the register port. It fails on a copy of the LEF with one
-sample pin moved off the west edge, and on a copy of the slow Liberty without
-that pin's setup arc (``make integration-check-fails``).
+the committed LEF and Liberty with the kit's cell views. It places the two
+copies as above, with their origins on multiples of 3.36 um, one divider for
+both reg_clk pins and a chip port 20 um out from every signal pin of each
+copy, on the pin's layer and track. It then checks the abstract (every pin
+on its edge, every layer from Metal1 to TopMetal1 blocked except for the pin
+windows, no obstruction within a spacing of any pin, TopMetal2 open), routes
+every chip net to both copies globally and in detail, and times the ports at
+both corners against the budgets. In the run on the views of release 1.1 the
+router connected 366 nets with no DRC marker and no pin access error in under
+a second, and the worst hold slack was 0.085 ns at the fast corner, on the
+register port.
+
+The check fails on a copy of the LEF with one sample pin moved off the west
+edge, on one that obstructs every layer over the whole outline as release
+1.0 did, and on a copy of the slow Liberty without that pin's setup arc
+(``make integration-check-fails``). Note that on the whole-outline abstract
+the router itself still connects every pin without a marker, because it lets
+a wire overlap an instance's obstruction where that covers one of the
+instance's pins. The check fails that abstract on its window test, since
+another router may not make that exception.
 
 Memory BIST
 ===========
