@@ -108,3 +108,12 @@ a figure that the run did not produce.
      - 0
      - 0
      - 861,296
+   * - r11_pin_plan_release
+     - 4f5e4f7, 606e4c9
+     - whole sign-off and release run
+     - +0.704
+     - 0.000
+     - +0.117
+     - 0
+     - 0
+     - 851,315
