@@ -204,4 +204,9 @@ Not checked
 The routing step of the integration check does not tell a pin window from a
 buried pin with this router (see above). The chip's TopMetal2 grid is not
 routed in the check, so the supply pins are shown reachable only by the
-window test, not by vias drawn onto them.
+window test, not by vias drawn onto them. A trial outside the check drew a
+TopMetal2 grid over both copies with the grid generator (2 um straps every
+100 um). It placed 1,142 vias onto the TopMetal1 pins on the 1.1 abstract
+and the same number on the whole-outline one, and the router reported no
+marker at any of them in either case, so that trial could not tell the two
+abstracts apart and was not added.
