@@ -81,6 +81,27 @@ The flow from floorplan to views took 7 min 44 s at 4 threads. The placed
 and routed DEF of the local run and of the clean checkout below are
 byte-identical.
 
+The flow's own report after each stage, worst slack in ns in the functional
+mode (1.0 from the flow run of runs/r10_release.rst). The negative hold at
+placement is timed before the clock tree and is repaired after it.
+
+=============  =============  =============  =============  =============
+Stage          setup slow     hold slow      setup fast     hold fast
+=============  =============  =============  =============  =============
+place, 1.0     +0.708         -0.565         +3.311         -0.232
+place, 1.1     +0.668         -0.582         +3.252         -0.241
+repair, 1.0    +1.076         +0.337         +3.088         +0.150
+repair, 1.1    +1.036         +0.314         +3.089         +0.150
+grt, 1.0       +0.888         +0.351         +3.079         +0.150
+grt, 1.1       +0.750         +0.312         +3.048         +0.150
+final, 1.0     +0.858         +0.310         +3.078         +0.142
+final, 1.1     +0.744         +0.283         +3.064         +0.128
+=============  =============  =============  =============  =============
+
+Global routing ended without overflow in both (25.42% and 25.34% of the
+resources used, 3,890,160 and 3,871,900 um), and detailed routing with 0
+violations (2,864,367 and 2,855,262 um of wire).
+
 Sign-off timing, 5% OCV, worst slack in ns (1.0 from runs/r10_release.rst):
 
 =====================  ===========  ===========  ===========  ===========
