@@ -1,9 +1,9 @@
 Release 1.1: pin plan, abstract windows and a routed integration check
 =======================================================================
 
-The hand-off review of release 1.0 found two faults in the views that the
-chip depends on. The abstract obstructed Metal1 to TopMetal1 over the whole
-outline, signal pins included, and the pins stood wherever the pin placer
+Two faults were found in the release 1.0 views that the chip depends on.
+The abstract obstructed Metal1 to TopMetal1 over the whole outline, signal
+pins included, and the pins stood wherever the pin placer
 had put them, with buses split into groups and their bits out of order (for
 example s_axil_wdata in five groups between x = 83 and 585 um). The RTL and
 the testbench are unchanged. Only the floorplan's pins, the abstract writer
