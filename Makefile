@@ -180,6 +180,7 @@ power: $(BUILD_DIR)/power/sources.toml
 
 include scripts/checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
@@ -187,7 +188,8 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout: the layout to GDS, the views, the
-# sign-off command, and the project's own checks on the routed design.
+# sign-off command, and the project's own checks on the routed design, for
+# the frozen 1.1 level and then for the ECO on it (flow/eco.mk).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
@@ -195,3 +197,4 @@ signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	set -o pipefail; signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) check-floorplan equiv scan-shift xcheck integration-check CHECK_STAGE=final
 	grep -q '^both .*(met).*(met)$$' $(BUILD_DIR)/final/clock.rpt || (cat $(BUILD_DIR)/final/clock.rpt; exit 1)
+	$(MAKE) eco-signoff
