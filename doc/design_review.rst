@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second review later read the plan and the requirements again. Each row is a fault shown with a concrete case, and
 the specification was changed for every fix listed. Rows DR-1 to DR-10 come
-from the first review and SR-1 to SR-4 from the second. The status names the result of the covering run.
+from the first review and SR-1 to SR-4 from the second. Rows ER-1 to ER-6 come
+from the review of the release 1.2 change, the clip flag added as an ECO. The
+status names the result of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +157,78 @@ from the first review and SR-1 to SR-4 from the second. The status names the res
        skip reads whose data would land in a first period.
      - bench run workload with two-cycle gaps, and the fold unit's assertion
      - passed
+   * - ER-1
+     - A CTRL write sets CLIP_CLEAR with a PLAN_START or BIST_START that is
+       refused. The refusal table and the BIST section said that nothing else
+       changes, and the clear rule excluded any refused write, while the
+       design clears the flag.
+     - medium
+     - Only a refusal with SLVERR cancels the whole write. A refused start
+       drops that start alone, and the other bits of the write act. The
+       refusal table, the clear rule and the BIST section now say so.
+     - bench run reset_core, where a refused PLAN_START and a refused
+       BIST_START, each with CLIP_CLEAR, clear the flag and a write refused
+       with SLVERR keeps it
+     - passed, and a register port that drops the clear when BIST_START is
+       set fails the run
+   * - ER-2
+     - After an accepted BIST start with its handshake at W, s_axis_tready
+       falls at W + 2 and a sample can still be accepted there, so beats come
+       out up to W + 5. The documents said that BIST accepts no beat that could
+       set CLIPPED.
+     - medium
+     - Beats of samples accepted up to W + 2 come out up to W + 5 and can set
+       the flag, and after that no beat sets it until BIST ends. The edge at
+       which STATUS.BIST_BUSY rises was also asked for. It is left as in 1.1,
+       because the documents give no edge for it and no run checks one.
+     - not covered. In the bist run the comb plays back zero at the start,
+       and a clipped beat in the drain needs a playback read made before the
+       commit that turned the loop off cleared the comb.
+     - untested
+   * - ER-3
+     - A CLIP_CLEAR or STATUS access whose ready rose before a core reset took
+       effect completes during the reset. The clear is lost, and a read with
+       its handshake where the reset takes effect returns the old flag, while
+       the documents said that a clear or a read waits.
+     - medium
+     - The row for a core reset and CLIPPED gives both outcomes. The reg_clk
+       edge at which a held-off ready may rise after the reset is left as in
+       1.1, because the documents only require it to stay low until the core
+       leaves reset, and that bound is what the bench checks.
+     - bench run reset_core, where the reset clears the flag and the first
+       STATUS read after it, with a clear alongside, returns 0, and the bench
+       fails on a core-side ready that rises during a reset. An access that
+       completes across the reset edge is not covered.
+     - passed, access across the reset edge untested
+   * - ER-4
+     - A clear with its handshake at t + 3 or later removes the clip of a beat
+       put on the port at t + 3 before the read at t + 4 or t + 5, which then
+       returns 0 against the read rule.
+     - low
+     - The read rule names that exception.
+     - bench run reset_core, where a clear with its handshake at the edge of a
+       clipped beat is followed by a read that returns 0
+     - passed
+   * - ER-5
+     - The flop count, the scan chain lengths and the cell counts gave only
+       the 1.1 figures after the ECO had added five flops and changed the
+       layout.
+     - low
+     - The specification gives the release 1.2 figures beside those of 1.1:
+       6,379 flops, chains of 855, 851 (five), 635 and 634, the longest 7.2%
+       over the mean of 797, about 43,600 synthesized cells, and 196 cells
+       added and 51 removed in the layout.
+     - the ECO's scan shift simulation through every chain, which reads back
+       each chain's length. The cell counts are not covered by a check.
+     - passed with these lengths on the ECO run made before the ID change,
+       not repeated since
+   * - ER-6
+     - ID read 0x4F530001 in both releases, so software could not tell
+       whether CLIPPED and CLIP_CLEAR exist.
+     - low
+     - ID is 0x4F530002 in release 1.2, in the RTL patch and the model, and
+       the register map gives both values.
+     - bench run reset_reg, which reads ID with a full mask after a
+       register-domain reset
+     - passed on the patched RTL, and failed against the old value. The ECO
+       layout does not contain the change yet.

@@ -237,13 +237,13 @@ lives in the register domain.
    * - 0x000
      - ID
      - RO
-     - 0x4F530001
+     - 0x4F530002
      - identification
    * - 0x004
      - CTRL
      - W1S
      - 0x00000000
-     - commit request and starts
+     - commit request, starts and clip clear
    * - 0x008
      - CONFIG
      - RW
@@ -253,7 +253,7 @@ lives in the register domain.
      - STATUS
      - RO
      - 0x00000000
-     - planner, BIST, commit and update state
+     - planner, BIST, commit and update state, clip flag
    * - 0x010
      - PLAN_INFO
      - RO
@@ -270,7 +270,9 @@ lives in the register domain.
      - 0x00000000
      - master line list
 
-Addresses 0x014 to 0x0FC and 0x280 to 0xFFF are unmapped.
+Addresses 0x014 to 0x0FC and 0x280 to 0xFFF are unmapped. ID reads
+0x4F530002 in release 1.2 and 0x4F530001 in release 1.1, so software can tell
+which release it drives before it uses CLIPPED or CLIP_CLEAR.
 
 .. list-table:: CTRL (0x004)
    :header-rows: 1
@@ -289,8 +291,12 @@ Addresses 0x014 to 0x0FC and 0x280 to 0xFFF are unmapped.
    * - 3
      - BIST_START
      - Writing 1 starts memory BIST, unless the core refuses it. Reads 0.
+   * - 4
+     - CLIP_CLEAR
+     - Writing 1 clears STATUS.CLIPPED (see `Clip flag`_). Reads 0.
+       New in release 1.2.
 
-Writing 0 to a bit has no effect, and all three bits sit in byte 0.
+Writing 0 to a bit has no effect, and all four bits sit in byte 0.
 
 .. list-table:: CONFIG (0x008)
    :header-rows: 1
@@ -356,6 +362,10 @@ gives the stable range of STEP_SHIFT and a recommended FOLD_SHIFT for each B.
    * - 11
      - PLAN_REFUSED
      - The last PLAN_START was refused. Cleared by the next accepted one.
+   * - 12
+     - CLIPPED
+     - An output beat was saturated since the last clear or core reset (see
+       `Clip flag`_). New in release 1.2.
    * - 31:16
      - UPDATE_COUNT
      - Synthesis bank swaps since the core reset, modulo 65,536.
@@ -411,9 +421,55 @@ Refusals
      - SLVERR, and the whole write has no effect
    * - PLAN_START while the planner runs, while a commit is pending, or in
        the same write as COMMIT
-     - OKAY, PLAN_REFUSED set, nothing else changes
+     - OKAY and PLAN_REFUSED set. The start is dropped, and the other bits of
+       the write act.
    * - BIST_START while the enable in force is on, an update runs or BIST runs
-     - OKAY, BIST_REFUSED set, traffic goes on unchanged
+     - OKAY and BIST_REFUSED set. The start is dropped, traffic goes on
+       unchanged, and the other bits of the write act.
+
+Only a refusal with SLVERR cancels a whole CTRL write. A refused start drops
+that start alone.
+
+Clip flag
+---------
+
+Release 1.2 adds STATUS.CLIPPED and CTRL.CLIP_CLEAR. In release 1.1 bit 12 of
+STATUS reads 0 and bit 4 of CTRL ignores writes.
+
+A beat is clipped when the output narrowing saturates it, that is, when the
+13-bit difference x - rnd(c, 4) of I or of Q lies outside -2048 to 2047. A
+difference of exactly -2048 or 2047 is not clipped. While the comb plays back
+zero no beat can be clipped. CLIPPED is a core field, and it follows these
+rules, with clk edges numbered as in `Residual output`_:
+
+* Set. For a sample accepted at edge t, the beat is put on m_axis at edge
+  t + 3, and if it is clipped it sets CLIPPED at the same edge. The flag stays
+  set until it is cleared.
+* Read. A STATUS read returns CLIPPED as it was just before the reg_clk edge of
+  its address handshake (arvalid and arready high). s_axil_rdata loads at that
+  edge and rvalid rises after it. The first read that returns 1 for a beat put
+  on the port at edge t + 3 therefore has its handshake at a reg_clk edge after
+  t + 3, which is t + 4 or t + 5 depending on the phase of reg_clk. This holds
+  unless a clear with its handshake at t + 3 or later, and before that read,
+  removes the clip.
+* Clear. A CTRL write with wstrb[0] and wdata[4] high that is not refused
+  with SLVERR, with its handshake (awvalid, wvalid, awready and wready high)
+  at reg_clk edge W, clears CLIPPED at clk edge W + 1. A clipped beat put on the port at
+  W + 1 wins, and the flag ends set. So the write clears beats put on the port
+  at W or earlier and keeps those at W + 1 or later. A STATUS read with its
+  handshake at reg_clk edge W + 2 or later sees the result. A PLAN_START or
+  BIST_START that is refused in the same write does not stop the clear.
+
+For example, take reg_clk rising with the even clk edges and a sample accepted
+at edge 100 whose I difference is 2048. Its beat carries I = 2047 from edge 103
+and sets CLIPPED there. A STATUS read with its handshake at edge 102 returns the
+old value, and one at edge 104 returns 1. A clear with its handshake at edge
+102 would clear the flag at edge 103, but the beat at 103 wins, so CLIPPED
+stays set. A clear at edge 104 clears it at edge 105, and a read at edge 106
+returns 0 if no beat at 105 is clipped.
+
+The outcome where a clear, a clipped beat, a read, a refused write or a reset
+meet is given in `Requests that meet`_ and `Resets`_.
 
 Requests that meet
 ==================
@@ -469,6 +525,41 @@ Requests that meet
    * - A register-domain reset while the planner runs
      - The list of that run is not specified, and it is committed when the run
        ends. The host must run the planner again after the reset.
+   * - A CLIP_CLEAR and a clipped beat in the same core cycle (the beat put on
+       the port at edge W + 1 of a clear with its handshake at W)
+     - CLIPPED ends set, so that no clip is lost. A beat put on the port at W
+       or earlier is cleared.
+   * - A STATUS read and a CLIP_CLEAR write with their handshakes at the same
+       edge
+     - The read returns CLIPPED as it was before the clear.
+   * - CLIP_CLEAR in a CTRL write that is refused with SLVERR (COMMIT while the
+       planner runs)
+     - The write has no effect, so CLIPPED stays as it is.
+   * - CLIP_CLEAR in a CTRL write whose PLAN_START or BIST_START is refused
+     - The write gets OKAY, and its clear acts. Each bit of a CTRL write that
+       is not refused with SLVERR is decided on its own.
+   * - A core reset and CLIPPED
+     - The reset clears CLIPPED at the edge R at which it takes effect. A CTRL
+       or STATUS access whose ready rose before that still completes during the
+       reset, as in the row for a register access during a core reset. Such a
+       CLIP_CLEAR acts at an edge at which the core is in reset, so it is lost,
+       and the flag is 0 all the same. Such a STATUS read returns the value
+       from before the reset if its handshake is at R, and 0 if it is later.
+       Every other CTRL or STATUS access is held off until the reset ends, and
+       the first STATUS read after the reset returns 0 unless a clipped beat
+       has been put on the port since.
+   * - A register-domain reset and CLIPPED
+     - CLIPPED is kept. A register-domain reset that takes effect at the
+       handshake edge W of a clear lands in the cycle right after the
+       handshake, before the core acts at W + 1, so the clear is lost and the
+       write gets no response. A reset that takes effect later leaves the clear
+       to act.
+   * - A commit, the planner or BIST and CLIPPED
+     - None of them changes the flag. For an accepted BIST start with its
+       handshake at reg_clk edge W, samples accepted up to edge W + 2 still
+       give their beats, the last one at W + 5, and a clipped one among them
+       sets CLIPPED. After W + 5 no beat sets it until BIST ends, because no
+       sample is accepted.
 
 Outputs between transfers
 =========================
@@ -524,10 +615,10 @@ clock. The resets are independent, and either may be asserted at any time.
    * - rst_n
      - Clears the stream, fold, update sequencer, planner, lanes, amplitudes,
        comb valid flags, BIST controller, phase counter and the core fields of
-       STATUS and PLAN_INFO. The register domain, with its settings and master
-       line list, is kept. The first block end after the reset commits (forced)
-       and reloads the list. The first sample after it has k = 0 and a comb of
-       zero.
+       STATUS and PLAN_INFO, CLIPPED included. The register domain, with its
+       settings and master line list, is kept. The first block end after the
+       reset commits (forced) and reloads the list. The first sample after it
+       has k = 0 and a comb of zero.
      - s_axis_tready and m_axis_tvalid are low. Samples accepted in the three
        cycles before the reset takes effect and at that edge give no output
        beat. Accesses to CTRL, STATUS and PLAN_INFO are held off.
@@ -535,8 +626,8 @@ clock. The resets are independent, and either may be asserted at any time.
    * - reg_rst_n
      - Returns CONFIG, CARRIER, LINE, COMMIT_PENDING, PLAN_DONE and
        PLAN_REFUSED to their reset values. The core keeps its shadow settings,
-       lines, amplitudes and comb, and goes on cancelling and updating with them
-       until its next commit.
+       lines, amplitudes, comb and CLIPPED, and goes on cancelling and updating
+       with them until its next commit.
      - awready, wready, arready, bvalid and rvalid are low, and an access in
        progress gets no response. The sample ports are not affected.
    * - both

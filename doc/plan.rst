@@ -23,7 +23,7 @@ orthogonal over whole periods, so the correlation is a block least-squares fit.
 The block is a flat hard macro in IHP SG13G2, closed at 133 MHz, with four
 256-word SRAMs. The requirements estimated about 32,000 standard cells, and
 the frozen RTL synthesizes to 43,496 and places as about 52,000 (see `Cells
-and area`_). The chip places two
+and area`_). Release 1.2 synthesizes to about 43,600 cells. The chip places two
 copies, one for each return port. What is seen at the ports and registers is
 specified in *oshun-cpd ports and registers*, and what the chip team must know
 is in *oshun-cpd integration notes*.
@@ -86,7 +86,7 @@ LANES is 4, so the 32 lines form GROUPS = 8 groups.
      - ``oshun_planner``
      - clk
      - 3,000
-   * - input, playback subtraction and output pipeline
+   * - input, playback subtraction, output pipeline and clip flag
      - ``oshun_stream``
      - clk
      - 600
@@ -337,11 +337,44 @@ the finished block. The next update follows the block after the commit, so at
 B = 16 the first new comb plays back about one block plus S cycles after the
 commit.
 
+Clip flag
+=========
+
+Release 1.2 adds one functional change to the frozen release 1.1, made as an
+ECO: a sticky flag, STATUS.CLIPPED (bit 12), and its clear, CTRL.CLIP_CLEAR
+(bit 4). The flag tells the host that the output narrowing of rule 1 in `Number
+formats and arithmetic`_ has saturated the residual, which happens when the
+comb overshoots or the input is near full scale. A beat is clipped when
+x - rnd(c, 4) of I or Q lies outside -2048 to 2047, and a difference of exactly
+-2048 or 2047 is not.
+
+The flag sits in ``oshun_stream`` beside the output register. A clipped beat
+sets it at edge t + 3, the edge that puts the beat on m_axis. CLIP_CLEAR reaches
+the core as a register-domain pulse like the starts, so the clear acts at the
+first clk edge after the write's handshake edge W. A clipped beat at that edge
+wins over the clear, so that no clip is lost. A CTRL write refused with SLVERR
+has no effect, its clear included. A refused PLAN_START or BIST_START drops
+only that start, and a clear in the same write acts.
+
+A core reset clears the flag, and the register-domain reset keeps it, as for
+the other core fields of STATUS. Commits, the planner and BIST do not change
+it. An accepted BIST start, with its handshake at reg_clk edge W, still lets
+samples in up to edge W + 2 (s_axis_tready falls at W + 2), and their beats
+come out up to W + 5 and can set the flag. After that no beat sets it until
+BIST ends. BIST needs the loop off, and the commit that turned it off cleared
+the comb, so only a beat whose playback read came before that clear can be
+clipped. After scan test the flag holds whatever was shifted in, like the
+rest of the core state, so a core reset must follow before use. The exact
+cycles of set, read and clear, and the outcome wherever they meet a refused
+write or a reset, are specified in *oshun-cpd ports and registers*, section
+Clip flag.
+
 Memory BIST
 ===========
 
 BIST is accepted only while the enable in force is off, no update runs and no
-BIST runs. Otherwise BIST_REFUSED is set and nothing else changes. An accepted
+BIST runs. Otherwise BIST_REFUSED is set and the start is dropped, while the
+other bits of the same CTRL write still act and traffic goes on. An accepted
 start drops s_axis_tready, clears the fail flags of the wrappers, waits 8
 cycles for the fold pipeline to drain and raises A_BIST_EN on all four macros.
 The test runs on all of them at once over addresses 0 to 255, one operation
@@ -465,6 +498,12 @@ a chain to cross from reg_clk to clk flops through a lockup latch, which the
 10% target does not call for. The SRAMs are not in the chains, and their
 wrappers keep both memory enables low while scan_en is high.
 
+Release 1.2 adds five flops, 6,379 in all, and the mean stays at 797. The ECO
+puts the four new core flops on chain 0, now 855 flops, and the new
+register-domain flop on chain 6, now 635. Chains 1 to 5 keep 851 and chain 7
+keeps 634, so the longest chain is 7.2% over the mean. These lengths come from
+the ECO run described in `Cells and area`_.
+
 Clock gates (``oshun_clock_gate`` around sg13g2_slgcp_1, whose test enable takes
 scan_en) stop the lanes and the update sequencer between updates. Further gates
 stop the line slots and amplitudes in the lanes between loads and steps, and
@@ -535,6 +574,34 @@ around that core and rounding its sides to sites and rows gives a core of
 1,622.88 x 1,349.46 um (2,190,012 um2, 45.95% utilization) and a die of
 1,654.56 x 1,379.70 um (2,282,796 um2). The flow's settings hold these
 values, and the floorplan check fails if the die moves.
+
+The figures above describe the frozen release 1.1. Release 1.2 adds the clip
+flag as an ECO on the routed 1.1 database. Its patched RTL synthesizes to about
+43,600 cells with 6,379 flip-flops, five more than 1.1. One is the CLIP_CLEAR
+pulse register in ``oshun_regs`` on reg_clk, and four sit in ``oshun_stream`` on
+clk (residual_clip, crossing_clip, clip_flag and clear_seen). The ECO adds 196
+cells to the layout and removes 51, the old read path of STATUS bit 12.
+
+.. list-table:: Cells added by the release 1.2 ECO
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Kind
+     - Cells
+   * - logic cells copied from the patched netlist
+     - 151
+   * - registers
+     - 5
+   * - repair buffers
+     - 36
+   * - hold buffers
+     - 4
+   * - total
+     - 196
+
+These release 1.2 figures, and the chain lengths in `Clocks, resets and
+modes`_, come from an ECO run made before ID changed to 0x4F530002. That run
+has not been repeated with the new value.
 
 SRAM read path
 --------------
