@@ -55,5 +55,16 @@ if {[info exists ::env(UNITS)] && $::env(UNITS)} {
     }
   }
 }
+# Cells named in a list, such as an ECO's added cells, in one colour
+if {[info exists ::env(HIGHLIGHT)]} {
+  set channel [open $::env(HIGHLIGHT)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] > 0} {
+      gui::highlight_inst [lindex $line 0] 3
+    }
+  }
+  close $channel
+}
+
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1000}] $::env(PNG)

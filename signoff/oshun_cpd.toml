@@ -93,19 +93,20 @@ reason = "word-aligned addresses; no register field uses these write-data bits (
 patch = "tests/faults/bist_data_bit.patch"
 fails = "bench"
 
-# Committed hand-off views, equal to the ones built from the final layout
+# Views of release 1.1, kept for this level, equal to the ones built from the
+# final layout
 [[rebuilt]]
-committed = "views/oshun_cpd.lef"
+committed = "views/1.1/oshun_cpd.lef"
 built = "build/views/oshun_cpd.lef"
 
 [[rebuilt]]
-committed = "views/oshun_cpd_*.lib"
+committed = "views/1.1/oshun_cpd_*.lib"
 built = "build/views/oshun_cpd_*.lib"
 
 [[rebuilt]]
-committed = "views/oshun_cpd_chip.sdc"
+committed = "views/1.1/oshun_cpd_chip.sdc"
 built = "build/views/oshun_cpd_chip.sdc"
 
 [[rebuilt]]
-committed = "views/oshun_cpd_pins.rst"
+committed = "views/1.1/oshun_cpd_pins.rst"
 built = "build/views/oshun_cpd_pins.rst"
