@@ -29,6 +29,12 @@ step cases-current python3 model/gen_cases.py --check
 # Sign-off function checks on the RTL and bench
 step signoff-function signoff run signoff/oshun_cpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
+# The ECO level: the patched copy of RTL, bench, model and cases, its
+# sign-off function checks and its constraints on the resynthesized netlist
+step eco-sources make eco-src
+step eco-signoff-function signoff run signoff/oshun_cpd_eco1.toml --only lock,design,bench -j 8 --out build/ci/eco_function
+step eco-early make eco-early
+
 # Flow through global placement and its checks
 step flow make ci-flow
 step equivalence make equiv
