@@ -45,7 +45,7 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_NETLIST := $(ECO_CHECKS_DIR)/final.v
 
 .PHONY: eco-patch eco-edit eco-route eco-final eco-gds eco-views eco-power eco-scan-shift eco-xcheck \
-  eco-check-floorplan eco-early eco-signoff eco-pictures
+  eco-check-floorplan eco-early eco-signoff eco-pictures eco-views-compare eco-checks
 
 eco-patch: $(ECO_PATCH)
 eco-edit: $(ECO_EDIT)
@@ -109,6 +109,18 @@ $(ECO_VIEW_LAYOUT) &: $(ECO_FINAL) $(call inputs,eco_views,flow/views.tcl $(ECO_
 	  || (tail -20 $(ECO_VIEWS_DIR)/views.log; exit 1)
 	@grep -h '^abstract' $(ECO_VIEWS_DIR)/views.log
 
+# Liberty model of the ECO views against the ECO layout's own port timing
+$(ECO_DIR)/compare/ports_%.tsv: $(ECO_FINAL) $(ECO_VIEWS_DIR)/$(DESIGN)_%.spef $(call inputs,eco_views_compare,flow/views_compare.tcl $(ECO_SCRIPTS))
+	mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) SIGNOFF_MODE=func VIEW_CORNER=$* VIEWS_DIR=$(ECO_VIEWS_DIR) COMPARE_DIR=$(@D) \
+	  $(call layout,flow/views_compare.tcl,$(@D)/compare_$*.log) || (tail -20 $(@D)/compare_$*.log; exit 1)
+
+$(ECO_DIR)/compare.rst: $(VIEW_CORNERS:%=$(ECO_DIR)/compare/ports_%.tsv) $(ECO_VIEW_TIMING) $(call inputs,eco_compare_table,flow/views_compare.py)
+	python3 flow/views_compare.py $(ECO_DIR)/compare $(ECO_VIEWS_DIR) $(DESIGN) $@
+	@tail -1 $@
+
+eco-views-compare: $(ECO_DIR)/compare.rst
+
 $(ECO_DIR)/power/sources.toml: $(ECO_FINAL) $(call inputs,eco_power,flow/power.tcl $(ECO_SCRIPTS))
 	mkdir -p $(@D)
 	BUILD_DIR=$(ECO_DIR) $(call layout,flow/power.tcl,$(@D)/power.log) || (tail -20 $(@D)/power.log; exit 1)
@@ -126,6 +138,7 @@ eco-pictures: $(ECO_FINAL)
 
 # Own checks on the ECO layout and the patched RTL
 $(ECO_NETLIST): $(ECO_FINAL) $(call inputs,eco_netlist,scripts/write_netlist.tcl)
+	mkdir -p $(ECO_CHECKS_DIR)
 	BUILD_DIR=$(ECO_DIR) STAGE=final $(call layout,scripts/write_netlist.tcl,$(ECO_CHECKS_DIR)/netlist.log) \
 	  || (tail -20 $(ECO_CHECKS_DIR)/netlist.log; exit 1)
 
@@ -142,6 +155,7 @@ eco-xcheck: $(ECO_SRC)/patched scripts/xcheck.f tb/xcheck/xcheck_tb.sv
 	grep -q '^XCHECK PASS' $(ECO_CHECKS_DIR)/xcheck.log
 
 eco-check-floorplan: $(ECO_FINAL)
+	mkdir -p $(ECO_CHECKS_DIR)
 	DEF=$(ECO_DIR)/final/$(DESIGN).def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO_CHECKS_DIR)/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN|INFO)|targets missed'; exit $${PIPESTATUS[0]}
 
@@ -153,6 +167,12 @@ eco-early: $(ECO_SYNTH)
 eco-signoff: $(ECO_GDS) $(ECO_DIR)/power/sources.toml eco-views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(ECO_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the ECO power stage's feed points"; exit 1)
 	set -o pipefail; signoff run signoff/oshun_cpd_eco1.toml -j 8 $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.log
+	$(MAKE) eco-checks
+
+# Own checks of the ECO level: its frozen exceptions as committed, floorplan
+# and scan targets, scan shift, four-state reset check, the integration
+# check on the committed views, and the clock targets
+eco-checks: $(ECO_EDIT)
 	cmp signoff/oshun_cpd_eco1_frozen.toml $(ECO_DIR)/edit/frozen_except.toml \
 	  || (echo "signoff/oshun_cpd_eco1_frozen.toml differs from what the edit stage wrote"; exit 1)
 	$(MAKE) eco-check-floorplan eco-scan-shift eco-xcheck integration-check
