@@ -13,3 +13,17 @@ oshun_cpd,setup_slack_ns,0.704345
 oshun_cpd,synth_cells,43496
 oshun_cpd,timed_endpoints,39414
 oshun_cpd,wire_length_um,2.85526e+06
+oshun_cpd_eco1,bench_stall_cycles,0
+oshun_cpd_eco1,bench_update_cycles,4168
+oshun_cpd_eco1,cell_area_um2,853581
+oshun_cpd_eco1,core_area_um2,2.19001e+06
+oshun_cpd_eco1,die_area_um2,2.2828e+06
+oshun_cpd_eco1,excepted_endpoints,0
+oshun_cpd_eco1,exceptions,3
+oshun_cpd_eco1,hold_slack_ns,0.117645
+oshun_cpd_eco1,period_ns,7.518
+oshun_cpd_eco1,power_mw,36.3512
+oshun_cpd_eco1,setup_slack_ns,0.703019
+oshun_cpd_eco1,synth_cells,43277
+oshun_cpd_eco1,timed_endpoints,39444
+oshun_cpd_eco1,wire_length_um,2.89471e+06
