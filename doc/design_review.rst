@@ -216,12 +216,11 @@ status names the result of the covering run.
      - low
      - The specification gives the release 1.2 figures beside those of 1.1:
        6,379 flops, chains of 855, 851 (five), 635 and 634, the longest 7.2%
-       over the mean of 797, about 43,600 synthesized cells, and 196 cells
-       added and 51 removed in the layout.
+       over the mean of 797, 43,277 synthesized cells, and 550 cells
+       added and 288 removed in the layout.
      - the ECO's scan shift simulation through every chain, which reads back
        each chain's length. The cell counts are not covered by a check.
-     - passed with these lengths on the ECO run made before the ID change,
-       not repeated since
+     - passed with these lengths in the release sign-off run
    * - ER-6
      - ID read 0x4F530001 in both releases, so software could not tell
        whether CLIPPED and CLIP_CLEAR exist.
@@ -230,5 +229,5 @@ status names the result of the covering run.
        the register map gives both values.
      - bench run reset_reg, which reads ID with a full mask after a
        register-domain reset
-     - passed on the patched RTL, and failed against the old value. The ECO
-       layout does not contain the change yet.
+     - passed on the patched RTL and on both netlists of the ECO, and failed
+       against the old value

@@ -12,16 +12,33 @@ specified in *oshun-cpd ports and registers*, and the design in *oshun-cpd
 specification*.
 
 Figures on this page come from the release sign-off run named in the README,
-and from ``make views`` on the same final database, unless a sentence names
-another source.
+and from ``make eco-views`` on the same final database of release 1.2, unless
+a sentence names another source.
+
+Release 1.2
+===========
+
+Release 1.2 changes the register map and nothing at the macro's edge. STATUS
+bit 12 (CLIPPED) tells the host that an output beat was saturated since the
+last clear, CTRL bit 4 (CLIP_CLEAR) clears it, and ID reads 0x4F530002 in
+place of 0x4F530001. *oshun-cpd ports and registers* gives the rules.
+
+The change was made as an ECO on the routed 1.1 layout, so the outline, the
+pins, the placement of every 1.1 cell and the clock tree stand as they were.
+The LEF and the pin list of 1.2 are byte-identical to those of 1.1, and every
+pin stands where the pin plan puts it. The Liberty files, the chip SDC, the
+GDS, the netlists and the SPEF are rebuilt from the ECO's database. The only
+figure of the chip SDC that moved is the mean insertion of reg_clk, by 11 ps
+at the slow corner and 4 ps at the fast one (table in `Clocks`_). The views
+of 1.1 stay in views/1.1 for the frozen level's own sign-off.
 
 Views
 =====
 
-``make views`` builds every view from the final database, and ``make signoff``
-builds them before it runs the sign-off. The text views are committed under
-views/ and sign-off holds them equal to the rebuilt ones. The GDS, netlists
-and SPEF are built only, in build/views/.
+``make eco-views`` builds every view of release 1.2 from the ECO's final
+database, and ``make signoff`` builds them before it runs the sign-off. The
+text views are committed under views/ and sign-off holds them equal to the
+rebuilt ones. The GDS, netlists and SPEF are built only, in build/eco/views/.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +201,8 @@ register arrivals at the slow corner.
      - 1.709 ns
      - 0.770 ns
    * - mean insertion, reg_clk
-     - 1.792 ns
-     - 0.768 ns
+     - 1.803 ns (1.792 ns in 1.1)
+     - 0.772 ns (0.768 ns in 1.1)
 
 Resets
 ======
@@ -223,7 +240,7 @@ The GDS carries its own fill on Activ and Metal1 to TopMetal1, because the
 chip's fill cannot reach under the macro's obstructions. TopMetal2 belongs to
 the chip, and the macro draws none, so TopMetal2 density over the macro is
 the chip's to meet. The kit's density rules are global rules of the chip and
-are judged there. The fill's own report (build/final/density_fill.log of the
+are judged there. The fill's own report (build/eco/final/density_fill.log of the
 release run) gives these densities over the macro:
 
 .. list-table::
@@ -240,16 +257,16 @@ release run) gives these densities over the macro:
      - 27.1%
      - 39.5%
    * - Metal2
-     - 10.9%
+     - 11.0%
      - 34.7%
    * - Metal3
-     - 13.2%
-     - 35.7%
+     - 13.3%
+     - 35.6%
    * - Metal4
-     - 11.0%
-     - 40.4%
+     - 11.1%
+     - 40.3%
    * - Metal5
-     - 5.8%
+     - 5.9%
      - 47.0%
    * - TopMetal1
      - 5.5%
@@ -266,7 +283,7 @@ hold times hold the 5% on-chip variation but no clock uncertainty, and their
 clock-to-output times hold neither, so the chip SDC adds 0.23 ns of setup and
 0.05 ns of hold uncertainty and a 5% cell derate on both copies. The models
 were set against the macro's own port timing on the same database with the
-macro's constraints, one corner a session (``make views-compare``). The
+macro's constraints, one corner a session (``make eco-views-compare``). The
 sign-off command reports the worst paths of each group, not the slack of
 every port, so this comparison uses the layout's own timing, whose worst
 setup slack at the slow corner (+0.744 ns) lies 0.040 ns above sign-off's.
@@ -287,10 +304,10 @@ model being the more optimistic. A few ports:
      - Largest diff
    * - slow
      - s_axis_tvalid
-     - 1.112
-     - 1.122
-     - 0.540
-     - 0.531
+     - 1.090
+     - 1.099
+     - 0.555
+     - 0.546
      - 0.009
    * - slow
      - m_axis_tdata[0]
@@ -301,24 +318,24 @@ model being the more optimistic. A few ports:
      - 0.003
    * - slow
      - s_axil_wdata[0]
-     - 5.520
-     - 5.533
-     - 0.455
-     - 0.443
+     - 5.526
+     - 5.540
+     - 0.461
+     - 0.449
      - 0.013
    * - slow
      - s_axil_rvalid
-     - 6.518
+     - 6.519
      - 6.527
-     - 0.518
-     - 0.510
+     - 0.516
+     - 0.509
      - 0.008
    * - fast
      - s_axis_tvalid
-     - 3.156
-     - 3.162
-     - 0.180
-     - 0.174
+     - 3.147
+     - 3.153
+     - 0.186
+     - 0.181
      - 0.006
    * - fast
      - m_axis_tdata[0]

@@ -23,10 +23,10 @@ orthogonal over whole periods, so the correlation is a block least-squares fit.
 The block is a flat hard macro in IHP SG13G2, closed at 133 MHz, with four
 256-word SRAMs. The requirements estimated about 32,000 standard cells, and
 the frozen RTL synthesizes to 43,496 and places as about 52,000 (see `Cells
-and area`_). Release 1.2 synthesizes to about 43,600 cells. The chip places two
-copies, one for each return port. What is seen at the ports and registers is
-specified in *oshun-cpd ports and registers*, and what the chip team must know
-is in *oshun-cpd integration notes*.
+and area`_). The patched RTL of release 1.2 synthesizes to 43,277. The chip
+places two copies, one for each return port. What is seen at the ports and
+registers is specified in *oshun-cpd ports and registers*, and what the chip
+team must know is in *oshun-cpd integration notes*.
 
 Signal flow and the loop
 ========================
@@ -576,11 +576,12 @@ around that core and rounding its sides to sites and rows gives a core of
 values, and the floorplan check fails if the die moves.
 
 The figures above describe the frozen release 1.1. Release 1.2 adds the clip
-flag as an ECO on the routed 1.1 database. Its patched RTL synthesizes to about
-43,600 cells with 6,379 flip-flops, five more than 1.1. One is the CLIP_CLEAR
+flag as an ECO on the routed 1.1 database. Its patched RTL synthesizes to 43,277
+cells with 6,379 flip-flops, five more than 1.1. One is the CLIP_CLEAR
 pulse register in ``oshun_regs`` on reg_clk, and four sit in ``oshun_stream`` on
-clk (residual_clip, crossing_clip, clip_flag and clear_seen). The ECO adds 196
-cells to the layout and removes 51, the old read path of STATUS bit 12.
+clk (residual_clip, crossing_clip, clip_flag and clear_seen). The ECO adds 550
+cells to the layout and removes 288, the old read paths of bits 0, 1 and 12 of
+s_axil_rdata, which the new ID and the flag change.
 
 .. list-table:: Cells added by the release 1.2 ECO
    :header-rows: 1
@@ -589,19 +590,18 @@ cells to the layout and removes 51, the old read path of STATUS bit 12.
    * - Kind
      - Cells
    * - logic cells copied from the patched netlist
-     - 151
+     - 459
    * - registers
      - 5
    * - repair buffers
-     - 36
+     - 82
    * - hold buffers
      - 4
    * - total
-     - 196
+     - 550
 
 These release 1.2 figures, and the chain lengths in `Clocks, resets and
-modes`_, come from an ECO run made before ID changed to 0x4F530002. That run
-has not been repeated with the new value.
+modes`_, come from the ECO of the release sign-off run (record r12_eco1).
 
 SRAM read path
 --------------

@@ -117,3 +117,12 @@ a figure that the run did not produce.
      - 0
      - 0
      - 851,315
+   * - r12_eco1
+     - 5692dfc
+     - ECO on the routed 1.1 database, whole sign-off of both levels
+     - +0.703
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 853,581
