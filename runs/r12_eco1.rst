@@ -11,8 +11,8 @@ copy, and a scripted ECO edits the routed 1.1 database.
 What changed in the netlist
 ---------------------------
 
-The patched RTL was synthesized with the frozen settings (43,596 cells,
-6,379 registers, five more than 1.1). flow/eco_patch.py simulates the
+The patched RTL was synthesized with the frozen settings (43,277 cells as
+sign-off counts them, 6,379 registers, five more than 1.1). flow/eco_patch.py simulates the
 frozen synthesis netlist, the new one and the routed 1.1 netlist on the
 same random values of every register, port and macro output (4,096 values
 each). It found five new registers and three whose next state changed::
@@ -67,7 +67,8 @@ its clock at the link that grows least. Chain 0 took the four core flops
 is 7.2% over the mean of 797, as the floorplan check reports. Repair then
 ran with every frozen cell dont_touch: 82 buffers on 77 nets for 9 slew and
 16 fanout overloads that the copied cones put on the read-select nets, and
-4 hold buffers on the two new paths from reg_clk to clk. The fill went back
+a chain of 4 hold buffers from u_regs.clip_clear (reg_clk) to
+u_stream.clear_seen and the clear pulse's gate (clk). The fill went back
 under its own names wherever no new cell stands.
 
 .. image:: ../doc/eco1_added_cells.png
