@@ -312,8 +312,23 @@ PASS on the patched RTL (2,001 cycles, 0 unknown control outputs), and the
 integration check PASS at both corners on the 1.2 views (366 nets routed, 0
 DRC markers, reg_clk 0.074 ns after clk at the slow corner).
 
-The release run of the ECO level (``signoff run --release``) is not yet
-recorded here.
+The release run of the ECO level, ``signoff run
+signoff/oshun_cpd_eco1.toml --release -j 8 --out build/so_eco1_release`` on
+the same clean checkout at c755a9d (the commit of the new reference
+figures) with an empty HOME, took 28 minutes and failed on the mutant row
+alone, which a release does not allow to stay open::
+
+    FAIL  mutants      1 of 2 items passed, 1467 s
+    PASS  drc          3 of 3 items passed, 1632 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 35 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL oshun_cpd_eco1 (not signed off): 32 passed; failed: mutants;
+      not applicable: levels
+
+Its DRC ran the deck's 590 rules; the whole run's 862 included the extra
+rules. Release 1.2 is therefore not signed off, for the same single reason
+as 1.0 and 1.1.
 
 What failed or went unchecked
 -----------------------------
