@@ -32,6 +32,11 @@ OP_MARK = 0x19
 OP_STALL_IGNORE = 0x1A
 OP_CTL_END = 0x1F
 
+# Schedule opcodes and block end actions
+OP_BLOCK_END = 0x01
+OP_SCHEDULE_END = 0x1F
+SCHEDULE_ACTIONS = {"update": 1, "commit": 2}
+
 VALID = 1 << 31
 
 # Expected word: the output may be lost at a core reset and is not checked
@@ -340,16 +345,46 @@ class Case:
                 self.stream[self.sample_words[last]][1] |= (label & 0xFF) << 16
                 waiting = None
 
+    def schedule(self):
+        """Block ends as the model saw them, for the testbench's memory checks.
+
+        Each word gives the index of the block's last sample, what the block end did (0 the
+        block is discarded, 1 update, 2 commit) and the block length in force after it, or 0
+        where a core reset comes first and sets the length again.
+        """
+        words = []
+        events = self.model.events
+        for index, event in enumerate(events):
+            if event["kind"] != "block_end":
+                continue
+            following = events[index + 1]["kind"] if index + 1 < len(events) else ""
+            action = SCHEDULE_ACTIONS.get(following, 0)
+            periods = event["periods"]
+            if action == SCHEDULE_ACTIONS["commit"]:
+                periods = self.model.block_periods
+                for later in events[index + 2:]:
+                    if later["kind"] == "core_reset":
+                        periods = 0
+                        break
+                    if later["kind"] == "block_end":
+                        periods = later["periods"]
+                        break
+            words.append(word(OP_BLOCK_END, action | periods << 8, event["sample"]))
+        words.append(word(OP_SCHEDULE_END, 0, 0))
+        return words
+
     def files(self):
         self.check_windows()
         self.set_markers()
         smp = [HEADER] + [word(op, arg, data) for op, arg, data in self.stream]
         ctl = [HEADER] + self.control
         exp = [HEADER] + self.expected
+        sch = [HEADER] + self.schedule()
         return {
             self.name + ".smp": "\n".join(smp) + "\n",
             self.name + ".ctl": "\n".join(ctl) + "\n",
             self.name + ".exp": "\n".join(exp) + "\n",
+            self.name + ".sch": "\n".join(sch) + "\n",
         }
 
     def summary(self):
