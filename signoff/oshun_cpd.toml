@@ -13,9 +13,11 @@ gds = "build/final/oshun_cpd.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/oshun_tb_memory.sv", "tb/oshun_tb_macros.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/oshun_tb_memory.sv", "tb/oshun_tb_macros.sv"]
 
 [[mode]]
 name = "func"
@@ -91,6 +93,12 @@ reason = "word-aligned addresses; no register field uses these write-data bits (
 # A fault in a wrapper's BIST data path must fail the memory BIST run
 [[fault]]
 patch = "tests/faults/bist_data_bit.patch"
+fails = "bench"
+
+# A fold write during a core reset must fail the memory checks at the macro
+# pins, since every bin it can reach is rewritten before it is read
+[[fault]]
+patch = "tests/faults/fold_write_in_reset.patch"
 fails = "bench"
 
 # Views of release 1.1, kept for this level, equal to the ones built from the
