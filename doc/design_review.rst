@@ -6,8 +6,10 @@ The plan was reviewed against the requirements before design work, and a
 second review later read the plan and the requirements again. Each row is a fault shown with a concrete case, and
 the specification was changed for every fix listed. Rows DR-1 to DR-10 come
 from the first review and SR-1 to SR-4 from the second. Rows ER-1 to ER-6 come
-from the review of the release 1.2 change, the clip flag added as an ECO. The
-status names the result of the covering run.
+from the review of the release 1.2 change, the clip flag added as an ECO.
+Rows MR-1 and MR-2 record where the memory access rules, written into the
+specification for release 1.3 with the RTL frozen, state something other than
+what the plan asked for. The status names the result of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -177,29 +179,44 @@ status names the result of the covering run.
        out up to W + 5. The documents said that BIST accepts no beat that could
        set CLIPPED.
      - medium
-     - Beats of samples accepted up to W + 2 come out up to W + 5 and can set
-       the flag, and after that no beat sets it until BIST ends. The edge at
-       which STATUS.BIST_BUSY rises was also asked for. It is left as in 1.1,
-       because the documents give no edge for it and no run checks one.
-     - not covered. In the bist run the comb plays back zero at the start,
-       and a clipped beat in the drain needs a playback read made before the
-       commit that turned the loop off cleared the comb.
-     - untested
+     - Beats of samples accepted up to W + 2 come out up to W + 5, but BIST
+       clears the playback read at W + 2, so only a sample accepted at W + 1
+       or earlier can be clipped, and only if the sample before it was
+       accepted at the block end E of the commit that turned the loop off or
+       earlier. The interface and the specification now say so. The interface
+       also gives the edges at which BIST_BUSY is set and cleared.
+     - bench run reset_core, where a start 11 edges after E lets in a sample
+       at W + 1 that is clipped, and reads at W + 2 and W + 8 return CLIPPED 0
+       and 1. Bench run saturate, where a sample at W + 2 that would clip
+       against the comb meets zero and leaves the flag at 0. STATUS reads at
+       W and W + 10,264 in the bist run and at W + 2 and W + 10,266 in
+       reset_core return BIST_BUSY 0, 1, 1 and 0. Each run checks that these
+       accesses and samples land on the edges it means.
+     - passed, and RTL faults that drop the clip while the stream is held,
+       clear the read one edge early or never, or move BIST_BUSY by one
+       edge each fail one of these runs
    * - ER-3
      - A CLIP_CLEAR or STATUS access whose ready rose before a core reset took
        effect completes during the reset. The clear is lost, and a read with
        its handshake where the reset takes effect returns the old flag, while
        the documents said that a clear or a read waits.
      - medium
-     - The row for a core reset and CLIPPED gives both outcomes. The reg_clk
-       edge at which a held-off ready may rise after the reset is left as in
-       1.1, because the documents only require it to stay low until the core
+     - The row for a core reset and CLIPPED gives both outcomes. A ready can
+       still rise at the edge R at which the reset takes effect, so such an
+       access has its handshake at R, R + 1 or R + 2. The reg_clk edge at
+       which a held-off ready may rise after the reset is left as in 1.1,
+       because the documents only require it to stay low until the core
        leaves reset, and that bound is what the bench checks.
-     - bench run reset_core, where the reset clears the flag and the first
-       STATUS read after it, with a clear alongside, returns 0, and the bench
-       fails on a core-side ready that rises during a reset. An access that
-       completes across the reset edge is not covered.
-     - passed, access across the reset edge untested
+     - bench run reset_core, where a STATUS read with its handshake at R
+       returns 1 and a CLIP_CLEAR beside it, whose ready rose at R, completes
+       at R + 2. Bench run reset_update, where a STATUS read and a CLIP_CLEAR
+       whose readies rose at R - 1 complete at R + 1 and the read returns 0.
+       Both clears get OKAY, and the next read returns 0. The bench starts
+       these resets while the accesses are in progress, checks their edges,
+       and still fails on a core-side ready that rises during a reset.
+     - passed, and RTL faults that clear the flag one edge early or late,
+       answer a CTRL write in a reset with SLVERR, or delay arready each
+       fail one of these runs
    * - ER-4
      - A clear with its handshake at t + 3 or later removes the clip of a beat
        put on the port at t + 3 before the read at t + 4 or t + 5, which then
@@ -231,3 +248,29 @@ status names the result of the covering run.
        register-domain reset
      - passed on the patched RTL and on both netlists of the ECO, and failed
        against the old value
+   * - MR-1
+     - The plan puts the macros in the hands of memory BIST alone while
+       STATUS.BIST_BUSY is set. BIST_BUSY rises at the first clk edge after
+       the start's handshake W, and the fold still writes and reads for the
+       samples accepted up to W + 2, the last read at W + 6.
+     - low
+     - No change, because the RTL is frozen and the drain is intended: those
+       samples were accepted before s_axis_tready fell, and A_BIST_EN rises
+       only at W + 12. Rule M6 gives the drain and the A_BIST_EN edges.
+     - memory rules M1 and M6 at the macro pins in the bist and reset_update
+       runs, on the RTL and both netlists
+     - passed
+   * - MR-2
+     - The plan asks for no macro enable while a core reset is in effect. A
+       macro still samples at the edge R at which the reset takes effect an
+       access issued at R - 1, such as the fold write of a sample accepted at
+       R - 3.
+     - low
+     - No change, because the RTL is frozen and the access was issued before
+       the reset and completes as usual. Rule M5 forbids every enable from
+       R + 1 to the end of the reset, and rule M1 drops the accesses that
+       were due after R.
+     - memory rules M1 and M5 in the reset_core, reset_update and
+       reset_planner runs, on the RTL and both netlists, and the planted
+       fault of a fold write during a core reset
+     - passed, and the planted fault fails reset_core

@@ -373,6 +373,15 @@ gives the stable range of STEP_SHIFT and a recommended FOLD_SHIFT for each B.
 PLAN_DONE, COMMIT_PENDING and PLAN_REFUSED are kept in the register domain, and
 the other fields come from the core.
 
+For a BIST start whose CTRL write has its handshake at reg_clk edge W, the
+core updates BIST_REFUSED at clk edge W + 1. An accepted start also sets
+BIST_BUSY and clears BIST_DONE and BIST_FAIL at W + 1, and at W + 10,264 BIST
+ends, BIST_BUSY clears and BIST_DONE is set. A STATUS read returns these
+fields as they were just before the reg_clk edge of its address handshake.
+So a read with its handshake at W returns the state before the start, one at
+W + 2 returns BIST_BUSY 1, one at W + 10,264 still returns BIST_BUSY 1 and
+BIST_DONE 0, and one at W + 10,266 returns BIST_BUSY 0 and BIST_DONE 1.
+
 .. list-table:: PLAN_INFO, CARRIER and LINE
    :header-rows: 1
    :widths: 22 10 16 52
@@ -493,17 +502,22 @@ Requests that meet
    * - BIST is started during traffic
      - Refused while the enable in force is on or an update runs. When
        accepted, s_axis_tready falls, beats already accepted still come out,
-       and no beat is accepted until BIST ends. After it, both synthesis banks
-       are invalid (the comb plays back zero) and the fold starts a new block
-       at the next sample with k = 0.
+       and no beat is accepted until BIST ends. A sample accepted at the edge
+       at which s_axis_tready falls meets a comb of zero (*oshun-cpd
+       specification*, section Cycle-level behaviour). After BIST, both
+       synthesis banks are invalid (the comb plays back zero) and the fold
+       starts a new block at the next sample with k = 0.
    * - PLAN_START while a commit is pending
      - Refused with PLAN_REFUSED set. The host waits for COMMIT_PENDING to
        clear and starts again.
    * - A register access during a core reset
      - An access to CTRL, STATUS or PLAN_INFO is held off (awready and wready,
        or arready, stay low) until the core leaves reset, and then completes
-       normally. A ready that rose before the reset took effect still
-       completes its transfer. Accesses to other registers complete as usual.
+       normally. The register port sees the reset from the first reg_clk edge
+       after the edge R at which it takes effect, so a ready can still rise at
+       R. A ready that rose at R or earlier completes its transfer, with the
+       handshake at R + 2 at the latest. Accesses to other registers complete
+       as usual.
    * - The commit request is set in the reg_clk cycle of the core's
        acknowledge
      - The set wins and the request stays pending, so the next block end
@@ -540,14 +554,15 @@ Requests that meet
        is not refused with SLVERR is decided on its own.
    * - A core reset and CLIPPED
      - The reset clears CLIPPED at the edge R at which it takes effect. A CTRL
-       or STATUS access whose ready rose before that still completes during the
-       reset, as in the row for a register access during a core reset. Such a
-       CLIP_CLEAR acts at an edge at which the core is in reset, so it is lost,
-       and the flag is 0 all the same. Such a STATUS read returns the value
-       from before the reset if its handshake is at R, and 0 if it is later.
-       Every other CTRL or STATUS access is held off until the reset ends, and
-       the first STATUS read after the reset returns 0 unless a clipped beat
-       has been put on the port since.
+       or STATUS access whose ready rose at R or earlier still completes, with
+       its handshake at R, R + 1 or R + 2, as in the row for a register access
+       during a core reset. Such a STATUS read returns the flag from before the
+       reset if its handshake is at R, and 0 if it is later. Such a CLIP_CLEAR
+       gets OKAY and has no effect. It acts at R + 3 at the latest, while the
+       core is still in reset or before any beat can be put on the port again,
+       so the flag is 0 either way. Every other CTRL or STATUS access is held
+       off until the reset ends, and the first STATUS read after the reset
+       returns 0 unless a clipped beat has been put on the port since.
    * - A register-domain reset and CLIPPED
      - CLIPPED is kept. A register-domain reset that takes effect at the
        handshake edge W of a clear lands in the cycle right after the
@@ -557,9 +572,19 @@ Requests that meet
    * - A commit, the planner or BIST and CLIPPED
      - None of them changes the flag. For an accepted BIST start with its
        handshake at reg_clk edge W, samples accepted up to edge W + 2 still
-       give their beats, the last one at W + 5, and a clipped one among them
-       sets CLIPPED. After W + 5 no beat sets it until BIST ends, because no
-       sample is accepted.
+       give their beats, the last one at W + 5. The sample accepted at W + 2
+       meets a comb of zero, so only beats put on the port up to W + 4 can set
+       CLIPPED. A sample accepted after the block end E of the commit that
+       turned the loop off meets a valid comb only if the sample before it was
+       accepted at E or earlier, since its playback read is then sampled at
+       E + 1 at the latest. BIST is accepted only with W at E or later, so a
+       clipped beat in the drain needs a start within a few cycles of E, or a
+       pause in the stream from E to W + 1. After W + 5 no beat sets the flag
+       until BIST ends, because no sample is accepted. For example, with
+       E = 1000, the first sample of the next block accepted at 1000 and a
+       start at W = 1010, a sample accepted at 1011 meets the comb and its
+       beat at 1014 can set CLIPPED, which a read at 1016 sees and one at 1012
+       does not. A sample accepted at 1012 instead meets zero.
 
 Outputs between transfers
 =========================

@@ -300,6 +300,14 @@ Update
    updated by a fit pass and a synthesis pass, and the banks swap at E + S.
    With the enable off, the block is discarded and the comb is kept.
 
+BIST start
+   For an accepted start whose CTRL write has its handshake at reg_clk edge W,
+   the held stream clears the playback read at W + 2 and at every edge after
+   it until BIST ends. A sample accepted at W + 1 or earlier uses its read as
+   usual. The sample accepted at W + 2, the last that s_axis_tready lets in,
+   meets a comb of zero whatever its read returned. The model is given W for
+   such samples.
+
 BIST end
    Both valid flags are cleared. The fold stays idle until the next sample with
    k = 0, which starts a new block whose first period writes. The block in
@@ -358,16 +366,16 @@ only that start, and a clear in the same write acts.
 
 A core reset clears the flag, and the register-domain reset keeps it, as for
 the other core fields of STATUS. Commits, the planner and BIST do not change
-it. An accepted BIST start, with its handshake at reg_clk edge W, still lets
-samples in up to edge W + 2 (s_axis_tready falls at W + 2), and their beats
-come out up to W + 5 and can set the flag. After that no beat sets it until
-BIST ends. BIST needs the loop off, and the commit that turned it off cleared
-the comb, so only a beat whose playback read came before that clear can be
-clipped. After scan test the flag holds whatever was shifted in, like the
-rest of the core state, so a core reset must follow before use. The exact
-cycles of set, read and clear, and the outcome wherever they meet a refused
-write or a reset, are specified in *oshun-cpd ports and registers*, section
-Clip flag.
+it. An accepted BIST start still lets in a sample at either of the two clk
+edges after its handshake, and its beat can set the flag if it meets a valid
+comb. BIST needs the loop off, and the commit that turned it off cleared the
+comb, so only a sample whose playback read came before that clear can be
+clipped, and a sample at the second of those edges meets zero (see
+`Cycle-level behaviour`_). After scan test the flag holds whatever was
+shifted in, like the rest of the core state, so a core reset must follow
+before use. The exact cycles of set, read and clear, and the outcome wherever
+they meet BIST, a refused write or a reset, are specified in *oshun-cpd ports
+and registers*, section Clip flag.
 
 Memory BIST
 ===========
@@ -375,8 +383,9 @@ Memory BIST
 BIST is accepted only while the enable in force is off, no update runs and no
 BIST runs. Otherwise BIST_REFUSED is set and the start is dropped, while the
 other bits of the same CTRL write still act and traffic goes on. An accepted
-start drops s_axis_tready, clears the fail flags of the wrappers, waits 8
-cycles for the fold pipeline to drain and raises A_BIST_EN on all four macros.
+start drops s_axis_tready, clears the playback read (see `Cycle-level
+behaviour`_), clears the fail flags of the wrappers, waits 8 cycles for the
+fold pipeline to drain and raises A_BIST_EN on all four macros.
 The test runs on all of them at once over addresses 0 to 255, one operation
 per cycle.
 
@@ -422,6 +431,88 @@ before A_BIST_EN changes until one cycle after, also when a core reset ends a
 run, and holds both low while scan_en is high. An assertion in each wrapper
 checks the rule. A_DLY is tied to 1, A_BM and A_BIST_BM to all ones, and
 A_BIST_CLK and A_CLK both take clk.
+
+Memory access rules
+===================
+
+The four macros are single-ported, and each unit owns a bank only for a known
+span of edges. These rules state what each macro samples at each rising edge
+of clk, as the design does it. The testbench checks all of them at the macro
+pins in every run, on the RTL and on both netlists, against its own schedule
+of samples, block ends, swaps, resets and BIST starts. In the rules, t is the
+acceptance edge of a sample with phase k, E a block end, S the swap count of
+`Cycle-level behaviour`_, W the handshake edge of an accepted BIST start, and
+R the edge at which a core reset takes effect. Bin numbers count modulo 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Rule
+     - Subject
+     - What the macro pins show
+   * - M1
+     - fold banks
+     - Each block is folded into one fold bank, bank 0 for the first block
+       after a core reset, and the bank changes at every block end. BIST does
+       not change it. For each folded sample the bank samples a write of bin k
+       at t + 3 and a read of bin k + 2 at t + 4. That read is left out for
+       k <= 253 in the block's first period and for k >= 254 in its last
+       period. Folding starts with the first sample of phase 0 after a core
+       reset or after BIST, and the samples accepted before s_axis_tready falls
+       for BIST are still folded. A fold bank sees no other functional access
+       than these and the fit reads.
+   * - M2
+     - fit reads
+     - After a block end E that updates, the bank the block was folded into
+       samples one fit read at every edge from E + 3 to E + 2 + 256 x GROUPS
+       (E + 2,050), bins 0 to 255 in order for each group. A block end that
+       commits or discards the block starts no fit pass.
+   * - M3
+     - synthesis banks
+     - One synthesis bank plays, bank 0 after a core reset, and the swap
+       changes it for reads sampled at E + S and later. For every accepted
+       sample the playing bank samples a read of bin k + 1 at t + 1. The
+       update's synthesis pass writes bins 0 to 255 of the other bank, once
+       each and in ascending order, at edges from E + 2,051 to E + S - 1. The
+       playing bank is never written and the other bank never read.
+   * - M4
+     - one access per edge
+     - A macro never samples A_WEN and A_REN together with A_MEN, and the
+       schedule of M1 to M3 never gives one macro two accesses at one edge.
+       Outside a block's first period every fold write of bin k comes at least
+       three edges after a read of bin k in the same bank, with no write of
+       bin k between them (row SR-4 of the *Design review*).
+   * - M5
+     - core reset
+     - A macro may still sample at R an access issued before the reset. From
+       R + 1 to the edge at which the reset ends, A_MEN and A_BIST_MEN are
+       low on every macro, and accesses due after R for samples accepted
+       earlier never happen.
+   * - M6
+     - BIST ownership
+     - A_BIST_EN is high exactly from W + 12 to W + 10,261. While it is high
+       A_MEN is low, and while it is low A_BIST_MEN is low. Both enables are
+       low at the last edge that samples the old A_BIST_EN and at the first
+       edge that samples the new one. A_BIST_EN has no reset of its own, so a
+       core reset during BIST leaves it high up to R + 1 and low from R + 2.
+       The drain of the samples accepted up to W + 2 ends with a fold read at
+       W + 6 at the latest.
+   * - M7
+     - BIST sequence
+     - Operation n of the sequence in `Memory BIST`_ (n = 0 to 10,239) is
+       sampled at W + 16 + n on all four macros, with A_BIST_WEN, A_BIST_REN
+       as its inverse, A_BIST_ADDR and, for a write, the background word on
+       A_BIST_DIN. A core reset ends the sequence after the operation at R.
+   * - M8
+     - tied pins
+     - A_DLY is 1 and A_BM and A_BIST_BM are all ones at every edge.
+
+STATUS.BIST_BUSY is set before the drain ends, so for a few edges after it
+rises the fold still writes and reads. That is intended, since those samples
+were accepted before s_axis_tready fell, and A_BIST_EN rises only after the
+drain. The rules cover the functional mode. In scan shift the wrappers hold
+both enables low (see `Clocks, resets and modes`_).
 
 Clocks, resets and modes
 ========================
