@@ -9,7 +9,8 @@ from the first review and SR-1 to SR-4 from the second. Rows ER-1 to ER-6 come
 from the review of the release 1.2 change, the clip flag added as an ECO.
 Rows MR-1 and MR-2 record where the memory access rules, written into the
 specification for release 1.3 with the RTL frozen, state something other than
-what the plan asked for. The status names the result of the covering run.
+what the plan asked for, and MR-3 a fault found in the RTL while the cases of
+ER-3 were written. The status names the result of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +275,16 @@ what the plan asked for. The status names the result of the covering run.
        reset_planner runs, on the RTL and both netlists, and the planted
        fault of a fold write during a core reset
      - passed, and the planted fault fails reset_core
+   * - MR-3
+     - A CTRL write with PLAN_START whose ready rose at or before the edge R at
+       which a core reset takes effect completes during the reset. Unless the
+       reset has ended by then, the start reaches a planner in reset and is
+       lost, while the register domain accepts it and clears PLAN_DONE, so a
+       host that polls PLAN_DONE waits for ever. A BIST_START in such a write
+       is lost the same way.
+     - low
+     - No change, because the RTL is frozen. The interface's row for a
+       register access during a core reset gives the outcome, and the host
+       must start again after a core reset.
+     - not covered by a run
+     - untested

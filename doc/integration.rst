@@ -15,6 +15,21 @@ Figures on this page come from the release sign-off run named in the README,
 and from ``make eco-views`` on the same final database of release 1.2, unless
 a sentence names another source.
 
+Release 1.3
+===========
+
+Release 1.3 changes neither the design nor any view. It adds verification at
+the pins of the four SRAM macros and specifies outcomes that the documents
+had left open, so the views of release 1.2 stand for 1.3, and the sign-off's
+[[rebuilt]] check holds them equal to the views rebuilt from the ECO's
+database. Host software should note three outcomes that *oshun-cpd ports and
+registers* now gives: the clk edges at which STATUS.BIST_BUSY rises and
+falls after a start, the comb of zero that the last sample before a BIST run
+meets, and the handshakes of a register access whose ready rose just before
+a core reset took effect. A PLAN_START or BIST_START in such an access is
+lost if the core is still in reset when it arrives, so the host must start
+again after a core reset.
+
 Release 1.2
 ===========
 
@@ -431,10 +446,10 @@ What the chip provides
 * scan access to eight chains per copy, and scan_en and test_mode held low in
   functional use
 
-What is not signed off
-======================
+Sign-off state
+==============
 
-The README lists every open item of the sign-off with its figure and reason.
-At the time of writing the mutant score of the testbench stands open (the
-pending list of the sign-off gives the figure), and the slow and fast SPEF
-views differ only by the extraction's rounding, as stated above.
+Release 1.3 is signed off at both levels, in the whole sign-off and in the
+release runs that the README names, and the sign-off's pending list is
+empty. The README lists what stays untested. The slow and fast SPEF views
+differ only by the extraction's rounding, as stated above.

@@ -516,8 +516,12 @@ Requests that meet
        normally. The register port sees the reset from the first reg_clk edge
        after the edge R at which it takes effect, so a ready can still rise at
        R. A ready that rose at R or earlier completes its transfer, with the
-       handshake at R + 2 at the latest. Accesses to other registers complete
-       as usual.
+       handshake at R + 2 at the latest. A PLAN_START or BIST_START in such a
+       CTRL write reaches the core a few cycles after R and is lost if the
+       core is still in reset then. The register domain takes a PLAN_START
+       all the same and clears PLAN_DONE and PLAN_REFUSED, while neither
+       PLAN_BUSY nor BIST_BUSY rises, so the host must start again after the
+       reset. Accesses to other registers complete as usual.
    * - The commit request is set in the reg_clk cycle of the core's
        acknowledge
      - The set wins and the request stays pending, so the next block end

@@ -126,3 +126,13 @@ a figure that the run did not produce.
      - 0
      - 0
      - 853,581
+   * - r13_memory_checks
+     - a314748
+     - memory checks in the bench, whole sign-off and release runs of both
+       levels
+     - +0.703
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 853,581
