@@ -12,3 +12,10 @@ proc early_clock_pins {pins advance} {
   set_clock_latency [expr {-$advance}] $pins
   return -latency_as_skew
 }
+
+# Tightest area of a global route
+# laypnr's routability check routes a copy without timing and tells the most
+# crowded place, with the share of what detailed routing fills there.
+proc report_tightest_area {file} {
+  check_routability -report_file $file
+}
