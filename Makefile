@@ -5,10 +5,14 @@ THREADS := 4
 BUILD_DIR ?= build
 RTL_FILES ?= rtl/oshun_pkg.sv $(filter-out rtl/oshun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/oshun_cpd.sdc
+LEVEL_SETTINGS ?=
+PIN_PLAN ?= flow/pin_plan.txt
+PIN_PLAN_LEVEL ?=
+SIGNOFF_CONFIG ?= signoff/oshun_cpd.toml
 DESIGN := oshun_cpd
 FOLD_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
 
-export THREADS BUILD_DIR RTL_FILES SDC_FILE
+export THREADS BUILD_DIR RTL_FILES SDC_FILE LEVEL_SETTINGS
 
 include tools/tools.mk
 
@@ -30,7 +34,7 @@ KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 COMB_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(KIT_DIR)/sg13g2_sram/lef/$(FOLD_MACRO).lef,$(KIT_DIR)/sg13g2_sram/lef/$(COMB_MACRO).lef
 CELL_LAYOUTS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_DIR)/sg13g2_sram/gds/$(FOLD_MACRO).gds,$(KIT_DIR)/sg13g2_sram/gds/$(COMB_MACRO).gds
-LAYOUT_SCRIPTS := flow/settings.tcl flow/design.tcl $(SDC_FILE) $(LAYOUT_HOOK)
+LAYOUT_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/design.tcl $(SDC_FILE) $(LAYOUT_HOOK)
 
 .DELETE_ON_ERROR:
 
@@ -70,7 +74,7 @@ $(SYNTH): $(call inputs,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/too
 	@grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
 
 # Layout stages, each from the database of the one before
-$(FLOORPLAN): $(SYNTH) $(call inputs,floorplan,flow/floorplan.tcl flow/pin_plan.txt $(LAYOUT_SCRIPTS) tools/tools.mk)
+$(FLOORPLAN): $(SYNTH) $(call inputs,floorplan,flow/floorplan.tcl $(PIN_PLAN) $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log) || (tail -20 $(@D)/floorplan.log; exit 1)
 	@cat $(@D)/floorplan.rpt
@@ -132,17 +136,18 @@ $(BUILD_DIR)/place/checks.rpt: $(PLACE) $(call inputs,checks,flow/checks.tcl $(L
 ci-flow: $(BUILD_DIR)/place/checks.rpt
 
 early: $(PLACE)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(DESIGN).def
 
 check-floorplan: $(PLACE)
-	tclsh flow/pin_plan.tcl $(BUILD_DIR)/place/pin_plan.txt
-	cmp flow/pin_plan.txt $(BUILD_DIR)/place/pin_plan.txt || (echo "flow/pin_plan.txt is not what flow/pin_plan.tcl writes"; exit 1)
+	tclsh flow/pin_plan.tcl $(BUILD_DIR)/place/pin_plan.txt $(PIN_PLAN_LEVEL)
+	cmp $(PIN_PLAN) $(BUILD_DIR)/place/pin_plan.txt || (echo "$(PIN_PLAN) is not what flow/pin_plan.tcl writes"; exit 1)
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/place/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN|INFO)|targets missed'; exit $${PIPESTATUS[0]}
 
 # The check must fail on a layout with one fold bank flipped upside down,
-# on one whose die is a row taller than the frozen outline, and on one with a
-# sample pin a track off its planned centre.
+# on one whose die is a row taller than the level's outline, and on one with
+# a sample pin a track off its planned centre. A level with settings of its
+# own must also fail on a die of the frozen outline.
 check-floorplan-fails: $(PLACE)
 	awk '!done && /$(FOLD_MACRO) .* N ;$$/ { sub(/ N ;$$/, " FS ;"); done = 1 } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/flipped.def
@@ -150,12 +155,17 @@ check-floorplan-fails: $(PLACE)
 	grep '^FAIL macros/orient' $(BUILD_DIR)/place/flipped.log
 	awk '/^DIEAREA/ { $$8 = $$8 + 3780 } { print }' $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/taller.def
 	! DEF=$(BUILD_DIR)/place/taller.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/taller.log 2>&1
-	grep '^FAIL outline/frozen' $(BUILD_DIR)/place/taller.log
+	grep '^FAIL outline/die' $(BUILD_DIR)/place/taller.log
 	awk '/^ *- s_axis_tdata\[5\] / { moving = 1 } moving && /FIXED/ { $$5 = $$5 + 420; moving = 0 } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/pin_moved.def
 	! cmp -s $(BUILD_DIR)/place/$(DESIGN).def $(BUILD_DIR)/place/pin_moved.def
 	! DEF=$(BUILD_DIR)/place/pin_moved.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/pin_moved.log 2>&1
-	grep '^FAIL pins/plan' $(BUILD_DIR)/place/pin_moved.log
+	grep '^FAIL pins/plan: 1 pins off the plan $(PIN_PLAN) ' $(BUILD_DIR)/place/pin_moved.log
+	if [ -n "$(LEVEL_SETTINGS)" ]; then \
+	  awk '/^DIEAREA/ { $$7 = 1654560; $$8 = 1379700 } { print }' $(BUILD_DIR)/place/$(DESIGN).def > $(BUILD_DIR)/place/frozen_outline.def && \
+	  ! DEF=$(BUILD_DIR)/place/frozen_outline.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/frozen_outline.log 2>&1 && \
+	  grep '^FAIL outline/die' $(BUILD_DIR)/place/frozen_outline.log; \
+	fi
 
 # Pictures of the placed and the routed layout
 picture: $(PLACE)
@@ -170,6 +180,15 @@ picture-final: $(FINAL)
 	DEF=$(BUILD_DIR)/final/$(DESIGN).def PNG=$(BUILD_DIR)/final/$(DESIGN).png WIRES=1 WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
+# Congestion map of the global route: overflow by tile after the router's
+# first round of rerouting, which shows where the first routes crowd
+.PHONY: congestion
+congestion: $(GRT) $(call inputs,congestion,flow/congestion.tcl flow/congestion_map.py $(LAYOUT_SCRIPTS))
+	rm -f $(BUILD_DIR)/grt/overflow*.rpt
+	$(call layout,flow/congestion.tcl,$(BUILD_DIR)/grt/congestion.log) || (tail -20 $(BUILD_DIR)/grt/congestion.log; exit 1)
+	python3 flow/congestion_map.py $(BUILD_DIR)/grt/overflow-1.rpt \
+	  --die "$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(BUILD_DIR)/grt/$(DESIGN).def)" | tee $(BUILD_DIR)/grt/congestion_map.txt
+
 # Static IR drop and the feed points for sign-off
 $(BUILD_DIR)/power/sources.toml: $(FINAL) $(call inputs,power,flow/power.tcl $(LAYOUT_SCRIPTS))
 	mkdir -p $(@D)
@@ -181,6 +200,7 @@ power: $(BUILD_DIR)/power/sources.toml
 include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/compact.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
@@ -189,8 +209,9 @@ ci:
 
 # Whole sign-off from a clean checkout: the layout to GDS, the views, the
 # sign-off command, and the project's own checks on the routed design, for
-# the frozen 1.1 level and then for the ECO on it (flow/eco.mk).
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the frozen 1.1 level, then for the ECO on it (flow/eco.mk), then for the
+# compact derivative (flow/compact.mk). SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
@@ -198,3 +219,4 @@ signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	$(MAKE) check-floorplan equiv scan-shift xcheck integration-check CHECK_STAGE=final
 	grep -q '^both .*(met).*(met)$$' $(BUILD_DIR)/final/clock.rpt || (cat $(BUILD_DIR)/final/clock.rpt; exit 1)
 	$(MAKE) eco-signoff
+	$(MAKE) compact-signoff

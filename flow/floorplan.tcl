@@ -275,7 +275,7 @@ dict for {wrapper macro} $wrappers {
 # beside their pins in the western part of the south edge, at the starting
 # utilization
 set southwest [dict get $units southwest]
-set southwest_ux [expr {min($core_lx + $comb_bank_west, $comb_x - $macro_halo)}]
+set southwest_ux [expr {min($core_lx + $southwest_width, $comb_x - $macro_halo)}]
 set southwest_area [expr {[cell_area $southwest] / $core_utilization}]
 set southwest_uy [expr {$core_ly + ceil($southwest_area / ($southwest_ux - $core_lx) / $row_height) * $row_height}]
 make_region southwest [list $core_lx $core_ly $southwest_ux $southwest_uy] $southwest
@@ -296,16 +296,30 @@ dict for {lane insts} $lanes {
   set lane_side [expr {max($lane_side, sqrt([cell_area $insts] / $lane_density))}]
 }
 set lane_side [expr {ceil($lane_side / $row_height) * $row_height}]
+
+# Quadrants are square unless the rows between the wrapper strips leave less
+# height. They then take that height and widen to keep the lane density.
+set lane_height [expr {floor(($lane_ceiling - $lane_floor - $lane_gap) / 2 / $row_height) * $row_height}]
+set lane_width $lane_side
+if {$lane_height < $lane_side} {
+  set lane_width 0.0
+  dict for {lane insts} $lanes {
+    set lane_width [expr {max($lane_width, [cell_area $insts] / $lane_density / $lane_height)}]
+  }
+  set lane_width [expr {ceil($lane_width / $site_width) * $site_width}]
+} else {
+  set lane_height $lane_side
+}
 set center_x [expr {($core_lx + $core_ux) / 2 + $lane_shift}]
 set center_y [expr {($lane_floor + $lane_ceiling) / 2}]
 set half_gap [expr {$lane_gap / 2}]
-set block_ly [expr {$center_y - $half_gap - $lane_side}]
-set block_uy [expr {$center_y + $half_gap + $lane_side}]
+set block_ly [expr {$center_y - $half_gap - $lane_height}]
+set block_uy [expr {$center_y + $half_gap + $lane_height}]
 if {$block_ly < $southwest_uy} {
-  set center_x [expr {max($center_x, $southwest_ux + $lane_gap + $half_gap + $lane_side)}]
+  set center_x [expr {max($center_x, $southwest_ux + $lane_gap + $half_gap + $lane_width)}]
 }
-set block_lx [expr {$center_x - $half_gap - $lane_side}]
-set block_ux [expr {$center_x + $half_gap + $lane_side}]
+set block_lx [expr {$center_x - $half_gap - $lane_width}]
+set block_ux [expr {$center_x + $half_gap + $lane_width}]
 if {$block_ux > $core_ux || $block_ly < $lane_floor || $block_uy > $lane_ceiling} {
   error [format "the lane block (%.1f %.1f %.1f %.1f um) does not fit between the macros and the southwest group" $block_lx $block_ly $block_ux $block_uy]
 }

@@ -47,6 +47,7 @@ set core_margin 15.0
 set macro_halo 5.0
 set macro_channel 40.0
 set comb_bank_west 580.0
+set southwest_width 580.0
 set lane_shift 200.0
 set lane_density 0.55
 set lane_gap 30.0
@@ -58,6 +59,7 @@ set pin_plan flow/pin_plan.txt
 set pin_width 0.2
 set pin_depth 0.72
 set signal_layers Metal1-Metal5
+set limits_file signoff/oshun_cpd.limits.toml
 
 # Scan
 # sg13g2 has no flip-flop without a reset, so every flop has a scan twin.
@@ -123,3 +125,10 @@ set feed_pitch 100.0
 set feed_offsets {VDD 50.0 VSS 100.0}
 set feed_size 2.0
 
+
+# Level
+# Another level of the same design, such as the compact derivative, changes
+# the settings above in a file of its own, named by LEVEL_SETTINGS.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
