@@ -7,7 +7,8 @@ VIEW_LAYOUT := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/
   $(VIEWS_DIR)/$(DESIGN)_pins.rst $(VIEWS_DIR)/$(DESIGN)_chip.sdc
 COMPARE_DIR := $(BUILD_DIR)/compare
 INTEGRATION_DIR := $(BUILD_DIR)/integration
-INTEGRATION_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
+COMMITTED_VIEWS ?= views
+INTEGRATION_VIEWS := $(COMMITTED_VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(COMMITTED_VIEWS)/$(DESIGN)_$(corner).lib)
 INTEGRATION_CHECK := scripts/integration_check.tcl scripts/integration_chip.v
 
 .PHONY: views views-compare integration-check integration-check-fails
@@ -47,7 +48,7 @@ integration-check: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 	mkdir -p $(INTEGRATION_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  route=$$(test $$corner = slow && echo 1); \
-	  CHECK_CORNER=$$corner CHECK_ROUTE=$$route CHECK_DIR=$(INTEGRATION_DIR) \
+	  CHECK_CORNER=$$corner CHECK_ROUTE=$$route CHECK_DIR=$(INTEGRATION_DIR) CHECK_VIEWS=$(COMMITTED_VIEWS) \
 	    $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/$$corner.log); \
 	  status=$$?; grep -h '^PASS\|^FAIL\|^INFO\|^INTEGRATION\|rror' $(INTEGRATION_DIR)/$$corner.log; \
 	  test $$status -eq 0 || exit 1; \
@@ -59,24 +60,24 @@ integration-check: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 integration-check-fails: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 	mkdir -p $(INTEGRATION_DIR)
 	awk '/PIN s_axis_tvalid$$/ { moving = 1 } moving && $$1 == "RECT" { $$2 += 20; $$4 += 20; moving = 0 } { print }' \
-	  views/$(DESIGN).lef > $(INTEGRATION_DIR)/pin_moved.lef
-	! cmp -s views/$(DESIGN).lef $(INTEGRATION_DIR)/pin_moved.lef
-	! CHECK_CORNER=slow CHECK_DIR=$(INTEGRATION_DIR) CHECK_LEF=$(INTEGRATION_DIR)/pin_moved.lef \
+	  $(COMMITTED_VIEWS)/$(DESIGN).lef > $(INTEGRATION_DIR)/pin_moved.lef
+	! cmp -s $(COMMITTED_VIEWS)/$(DESIGN).lef $(INTEGRATION_DIR)/pin_moved.lef
+	! CHECK_CORNER=slow CHECK_DIR=$(INTEGRATION_DIR) CHECK_VIEWS=$(COMMITTED_VIEWS) CHECK_LEF=$(INTEGRATION_DIR)/pin_moved.lef \
 	  $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/pin_moved.log)
 	grep '^FAIL abstract: s_axis_tvalid' $(INTEGRATION_DIR)/pin_moved.log
 	awk '/^  SIZE/ { outline = "0 0 " $$2 " " $$4 } /^  OBS/ { inside = 1 } /^  END$$/ { inside = 0 } \
 	  inside && $$1 == "RECT" { next } { print } inside && $$1 == "LAYER" { print "     RECT  " outline " ;" }' \
-	  views/$(DESIGN).lef > $(INTEGRATION_DIR)/whole_outline.lef
-	! cmp -s views/$(DESIGN).lef $(INTEGRATION_DIR)/whole_outline.lef
-	! CHECK_CORNER=slow CHECK_ROUTE=1 CHECK_DIR=$(INTEGRATION_DIR) CHECK_LEF=$(INTEGRATION_DIR)/whole_outline.lef \
+	  $(COMMITTED_VIEWS)/$(DESIGN).lef > $(INTEGRATION_DIR)/whole_outline.lef
+	! cmp -s $(COMMITTED_VIEWS)/$(DESIGN).lef $(INTEGRATION_DIR)/whole_outline.lef
+	! CHECK_CORNER=slow CHECK_ROUTE=1 CHECK_DIR=$(INTEGRATION_DIR) CHECK_VIEWS=$(COMMITTED_VIEWS) CHECK_LEF=$(INTEGRATION_DIR)/whole_outline.lef \
 	  $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/whole_outline.log)
 	grep '^FAIL abstract: s_axis_tvalid is obstructed on Metal3' $(INTEGRATION_DIR)/whole_outline.log
 	awk '/pin\("s_axis_tvalid"\)/ { inside = 1 } \
 	  inside && /^      timing\(\) \{/ { group = ""; depth = 0; collecting = 1 } \
 	  collecting { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
 	    if (depth == 0) { collecting = 0; if (group ~ /setup_rising/) inside = 0; else printf "%s", group }; next } \
-	  { print }' views/$(DESIGN)_slow.lib > $(INTEGRATION_DIR)/arc_removed.lib
-	! cmp -s views/$(DESIGN)_slow.lib $(INTEGRATION_DIR)/arc_removed.lib
-	! CHECK_CORNER=slow CHECK_DIR=$(INTEGRATION_DIR) CHECK_LIB=$(INTEGRATION_DIR)/arc_removed.lib \
+	  { print }' $(COMMITTED_VIEWS)/$(DESIGN)_slow.lib > $(INTEGRATION_DIR)/arc_removed.lib
+	! cmp -s $(COMMITTED_VIEWS)/$(DESIGN)_slow.lib $(INTEGRATION_DIR)/arc_removed.lib
+	! CHECK_CORNER=slow CHECK_DIR=$(INTEGRATION_DIR) CHECK_VIEWS=$(COMMITTED_VIEWS) CHECK_LIB=$(INTEGRATION_DIR)/arc_removed.lib \
 	  $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/arc_removed.log)
 	grep '^FAIL timing: u_return0/s_axis_tvalid' $(INTEGRATION_DIR)/arc_removed.log

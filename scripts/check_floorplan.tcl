@@ -39,28 +39,44 @@ proc verdict {pass item text {pending_key ""}} {
 }
 
 # Settings against the specification
-verdict [expr {$core_utilization == 0.46}] settings/utilization "starting utilization $core_utilization"
+# The specification gives 46% starting utilization, and the compact derivative's
+# own limits replace it with 60%. The level is known by its limits file.
+set start_targets {
+  signoff/oshun_cpd.limits.toml 0.46
+  signoff/oshun_cpd_compact.limits.toml 0.60
+}
+if {![dict exists $start_targets $limits_file]} {
+  error "no starting utilization for the level of $limits_file"
+}
+set start_target [dict get $start_targets $limits_file]
+verdict [expr {$core_utilization == $start_target}] settings/utilization \
+  "starting utilization $core_utilization against $start_target for $limits_file"
 verdict [expr {$signal_layers eq "Metal1-Metal5"}] settings/layers "signal layers $signal_layers"
 verdict [expr {$scan_chains == 8}] settings/chains "$scan_chains chains"
 
 # Outline
-# The outline is frozen at the die area that the specification's limits give
-# and at 1.2:1.
-set limits [open signoff/oshun_cpd.limits.toml]
-set frozen_area ""
-regexp {figure = "die_area_um2"\s+max = (\d+)} [read $limits] -> frozen_area
+# The die must be the level's outline at 1.2:1, within the die-area goal of
+# the level's limits.
+set limits [open $limits_file]
+set die_goal ""
+regexp {figure = "die_area_um2"\s+max = (\d+)} [read $limits] -> die_goal
 close $limits
-if {$frozen_area eq ""} {
-  error "no die_area_um2 goal in signoff/oshun_cpd.limits.toml"
+if {$die_goal eq ""} {
+  error "no die_area_um2 goal in $limits_file"
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio - 1.2) <= 0.005}] outline/aspect_ratio [format "die %.2f x %.2f um, %.4f" \
-  [microns [$die dx]] [microns [$die dy]] $ratio]
-verdict [expr {abs($die_area - $frozen_area) <= 1.0}] outline/frozen [format "die %.0f um2 against %d um2 fixed at RTL freeze" \
-  $die_area $frozen_area]
+  $die_width $die_height $ratio]
+lassign $die_size outline_width outline_height
+set on_outline [expr {abs($die_width - $outline_width) < 0.005 && abs($die_height - $outline_height) < 0.005}]
+verdict [expr {$on_outline && $die_area <= $die_goal}] outline/die \
+  [format "die %.0f um2 against the goal %d um2 of %s, %.2f x %.2f um against the outline %.2f x %.2f um" \
+  $die_area $die_goal $limits_file $die_width $die_height $outline_width $outline_height]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -86,12 +102,12 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set utilization [expr {100.0 * $start_area / ([microns [$core dx]] * [microns [$core dy]])}]
-puts [format "INFO outline/utilization: %.2f %% of the netlist at the floorplan against %.0f %% at RTL freeze" $utilization [expr {100.0 * $core_utilization}]]
+puts [format "INFO outline/utilization: %.2f %% of the netlist at the floorplan against %.0f %% starting utilization" $utilization [expr {100.0 * $core_utilization}]]
 
 # Macros
 # Fold banks on the north core edge in R0 and synthesis banks on the south
-# core edge in MX, running to the east end and leaving at least about 580 um
-# of the south edge to the southwest group.
+# core edge in MX, running to the east end and leaving the west end of the
+# south edge, up to comb_bank_west less one channel, to the southwest group.
 set slack [ord::microns_to_dbu 1.0]
 set fold_banks {}
 set comb_banks {}

@@ -47,6 +47,13 @@ step scan-shift-fails make scan-shift-fails
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-fails
 
+# The compact derivative: the patched RTL in its own outline, through global
+# placement and its checks
+step compact-flow make compact-ci-flow
+step compact-signoff-early make compact-early
+step compact-floorplan make compact-check-floorplan
+step compact-floorplan-fails make compact-check-floorplan-fails
+
 # Two copies placed from the committed views alone
 step integration make integration-check
 step integration-fails make integration-check-fails

@@ -1,7 +1,11 @@
 # Two copies of oshun_cpd on the chip, from their committed abstract and timing view
 set corner $::env(CHECK_CORNER)
-set macro_lef views/oshun_cpd.lef
-set macro_lib views/oshun_cpd_$corner.lib
+set views views
+if {[info exists ::env(CHECK_VIEWS)]} {
+  set views $::env(CHECK_VIEWS)
+}
+set macro_lef $views/oshun_cpd.lef
+set macro_lib $views/oshun_cpd_$corner.lib
 if {[info exists ::env(CHECK_LEF)]} {
   set macro_lef $::env(CHECK_LEF)
 }
@@ -194,7 +198,8 @@ if {!$failures} {
 # the residual leaving east and the demodulators' SRAMs along the north edge.
 # The clock root and the divider sit midway between the copies' clock pins.
 # Each copy's origin lies on a multiple of 3.36 um, as the integration notes
-# ask, which puts every pin on the chip's tracks.
+# ask, which puts every pin on the chip's tracks. The gaps between the copies
+# and to the die edge are the chip's, and the die follows from the abstract.
 proc microns {value} {
   global units
   expr {double($value) / $units}
@@ -210,6 +215,8 @@ set copy_height [microns $height]
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
+set clock_box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+set clock_offset [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set second_x [on_grid [expr {$margin + $copy_width + $spacing}] $origin_step]
 set die_width [expr {$second_x + $copy_width + $margin}]
 set die_height [expr {2 * $margin + $copy_height + $sram_height}]
@@ -217,6 +224,8 @@ set core_origin 10.0
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_origin $core_origin [expr {$die_width - 10}] [expr {$die_height - 10}]] -site CoreSite
 source $platform/make_tracks.tcl
+puts [format "INFO chip: two copies of %.2f x %.2f um from %s on a die of %.2f x %.2f um" \
+  $copy_width $copy_height $macro_lef $die_width $die_height]
 
 foreach copy $copies x [list $margin $second_x] {
   place_inst -name $copy -location [list $x $margin] -status FIRM
@@ -224,10 +233,11 @@ foreach copy $copies x [list $margin $second_x] {
     place_inst -name ${copy}_demodulator$slot -cell $sram -orientation MX -status FIRM \
       -location [list [expr {$x + $slot * ($copy_width - $sram_width)}] [expr {$margin + $copy_height}]]
   }
-  set clock_x($copy) $x
+  set clock_x($copy) [expr {$x + $clock_offset}]
 }
 
-# Chip cells stand on the rows and sites, eight rows below the copies.
+# Chip cells stand on the rows and sites, eight rows below the copies, and
+# each copy's clock buffers below its clk pin.
 set row_height 3.78
 set site_width 0.48
 proc on_row {value} {
@@ -253,8 +263,8 @@ foreach {name column level} {
 }
 foreach copy $copies {
   set suffix [string range $copy 2 end]
-  place_inst -name u_clock_$suffix -location [list [on_site [expr {$clock_x($copy) + 20.16}]] $row]
-  place_inst -name u_reg_clock_$suffix -location [list [on_site [expr {$clock_x($copy) + 20.16}]] [expr {$row - $row_height}]]
+  place_inst -name u_clock_$suffix -location [list [on_site $clock_x($copy)] $row]
+  place_inst -name u_reg_clock_$suffix -location [list [on_site $clock_x($copy)] [expr {$row - $row_height}]]
 }
 
 # Nothing may stand against a pin: each chip port stands 20 um out from the
