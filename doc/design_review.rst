@@ -10,7 +10,8 @@ from the review of the release 1.2 change, the clip flag added as an ECO.
 Rows MR-1 and MR-2 record where the memory access rules, written into the
 specification for release 1.3 with the RTL frozen, state something other than
 what the plan asked for, and MR-3 a fault found in the RTL while the cases of
-ER-3 were written. The status names the result of the covering run.
+ER-3 were written. Rows CR-1 to CR-5 come from the review of the compact
+derivative's plan. The status names the result of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,76 @@ ER-3 were written. The status names the result of the covering run.
        must start again after a core reset.
      - not covered by a run
      - untested
+   * - CR-1
+     - The requirements fix the outline at 46% starting utilization, and the
+       derivative's plan kept the same limits with an outline at about 60%.
+       The floorplan check compares the utilization with 46% and the die with
+       2,282,796 um2, so the new level would fail it by construction.
+     - high
+     - The outline is the derivative's one changed requirement. Its own
+       limits set 60% and a die-area goal of at most 1,763,000 um2, the 46%
+       stays with oshun_cpd and oshun_cpd_eco1, and the floorplan check holds
+       each level to its own outline and utilization.
+     - the compact level's floorplan check (utilization and outline against
+       its own limits), and the die-area goal in its sign-off
+     - open
+   * - CR-2
+     - With the southwest region ending just short of the synthesis banks,
+       the lanes had 848.6 um of width for the 937.2 um frozen lane block, and
+       the floorplan script stops. Between the wrapper strips only 871 to
+       875 um of height remain, so square quadrants shrink to 408 um and the
+       largest lane rises from 55% to about 68% cell density at the tree.
+     - high
+     - The regions are derived again from their own cell areas. The southwest
+       region takes 400 um of the south edge at 60% (400 x 865.6 um), and the
+       quadrants take the height between the wrapper strips (419.58 um) and
+       widen to 458.0 um to keep the largest lane at 58%.
+     - the region derivation in the specification's section Compact
+       derivative, and the first placement's region densities and unit
+       picture in the run record of the compact derivative
+     - open
+   * - CR-3
+     - The plan's own scaling (the same wire over 23% less area) gives 32.9%
+       of the global-route resources, not 30%, and the lower lane block puts
+       about 23% more wire per area at the tree. The frozen layout at 46%
+       already began global routing with 1,516 overflowing tracks.
+     - medium
+     - The estimate is 29% to 33% on average, and the outline is accepted only
+       after trial global routes on the derived floorplan, judged from the
+       congestion around the tree.
+     - the trial global routes' first-pass overflow and congestion maps in the
+       run record of the compact derivative, before detailed routing
+     - open
+   * - CR-4
+     - The plan counted on thinning the grid's Metal5 to relieve the tree. The
+       core grid runs from the Metal1 rails straight to TopMetal1, and Metal5
+       straps lie only over the SRAMs, about 470 um from the tree, so thinning
+       them frees nothing there and weakens the SRAMs' only supply path. The
+       plan also took 0.065% as the IR headroom, a figure at the workload's
+       36.3 mW, while the flow's default activity gives 1.25% and the chip's
+       grid adds to either. The specification still described core Metal5
+       straps.
+     - medium
+     - The grid keeps its structure and no Metal5 is counted for signals. The
+       derivative reports its drop at the workload's and at the default
+       activity against 3% per rail, and the section Power grid describes the
+       grid as built.
+     - the corrected section Power grid, sign-off's IR check of the compact
+       level, and the default-activity figure in its run record
+     - open
+   * - CR-5
+     - At 60% the southwest region would cover the west edge beside the sample
+       pins. The stream's input registers then lose their pocket beside the
+       synthesis banks and sit about 620 um from their pins, on the port with
+       the least slack. The frozen residual group's top pin (y = 1,216.32 um)
+       lies above the compact die, and below the fold row the lane regions
+       take the east edge.
+     - medium
+     - A pocket at the west end of the synthesis banks (x = 415.8 to
+       561.6 um) stays out of every region for the stream's input registers.
+       The residual group moves seven pitches down, to y = 1,112.16 to
+       1,192.80 um east of the fold row, and the port budgets are timed again.
+     - the floorplan check against the derivative's pin plan, sign-off's
+       port-budget checks of the compact level, and the integration check
+       with two compact copies
+     - open

@@ -1080,15 +1080,211 @@ registers, the BIST expansion and compare, and the hold buffers.
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The grid uses Metal5 straps, horizontal, which
-also cross the Metal4 supply pins of the SRAMs, and TopMetal1 straps,
-vertical, which are the supply pins of the macro. TopMetal2 belongs to the
-chip. The first grid has Metal5 straps 2.2 um wide every 50.4 um and TopMetal1
-straps 2.2 um wide every 75.6 um, and the VDD! and VDDARRAY! pins of the SRAMs
-both connect to VDD.
+Signals use Metal1 to Metal5. The grid uses Metal1, Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip. The Metal1 rails, 0.44 um wide along every row,
+rise through via stacks straight to vertical TopMetal1 straps 2.2 um wide every
+75.6 um, which are the supply pins of the macro. There are no Metal5 straps
+over the core, because Metal5 runs along the rails and a strap there would
+only cut off the rails beneath it. Metal5 straps 2.2 um wide every 25.2 um
+lie only over the SRAMs, where they cross the upright Metal4 supply bars of
+the macros (VDD!, VDDARRAY! and VSS!) and join them to the TopMetal1 straps.
+VDD! and VDDARRAY! both connect to VDD. The grid frees no Metal5 for signals.
 
 The static IR drop must stay within 3% on each rail. We compute it with feeds
 only where the chip's TopMetal2 straps are assumed to cross the TopMetal1
-straps of the same net, at the 100 um pitch that the integration notes state. The drop of the chip's own grid adds to this, so the chip keeps
-its share separately. No IR-drop figure exists yet. The layout is filled to the
-kit's density rules, because the chip team places the macro without opening it.
+straps of the same net, at the 100 um pitch that the integration notes state.
+At the frozen outline the worse rail drops 0.065% at the workload's activity
+(release 1.3 sign-off) and 1.25% at the flow's default activity (the flow's
+own power stage). The drop of the chip's own grid adds to the macro's, so the
+chip keeps its share separately. The layout is filled to the kit's density
+rules, because the chip team places the macro without opening it.
+
+Compact derivative
+==================
+
+The compact derivative, ``oshun_cpd_compact``, is a third level beside
+``oshun_cpd`` and ``oshun_cpd_eco1``. It is the release 1.2 design, the frozen
+RTL with the release 1.2 patch (clip flag, ID 0x4F530002) and the patched
+testbench, in a smaller outline. It is built from RTL through the same flow
+and scripts, with its own settings (flow/compact_settings.tcl, read over
+flow/settings.tcl) in a build folder of its own. The chip places the macro
+twice, so the smaller outline gives back about 1 mm2 of the chip,
+2 x (2,282,796 - 1,755,759) um2 = 1,054,074 um2.
+
+The outline is the one requirement that changes. The 46% starting utilization
+that the requirements fix at RTL freeze stays with ``oshun_cpd`` and
+``oshun_cpd_eco1``. The derivative's own limits replace it with 60% and hold a
+goal of at most 1,763,000 um2 for the die area. Every other limit and target,
+the clocks, the modes, the port names and the port budgets are those of the
+frozen level. The floorplan check holds each level to its own outline and
+utilization.
+
+Compact outline
+---------------
+
+We derive the outline as in `Cells and area`_, but from the patched netlist.
+Its 671,170 um2 of standard cells, 92,592 um2 more for the scan flops and
+240,677 um2 of macros make 1,004,439 um2, which at 60% needs a core of
+1,674,065 um2. The margins stay at 15.84 um (33 sites) on the sides and
+15.12 um (4 rows) at the top and bottom. Solving a die of 1.2:1 around that
+core and rounding the core's sides to whole sites and rows gives this outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Outline
+     - Frozen level
+     - Compact derivative
+   * - core
+     - 1,622.88 x 1,349.46 um (2,190,012 um2, 45.95%)
+     - 1,419.84 x 1,179.36 um, 2,958 sites by 312 rows (1,674,503 um2, 59.98%)
+   * - die
+     - 1,654.56 x 1,379.70 um (2,282,796 um2)
+     - 1,451.52 x 1,209.60 um (1,755,759 um2)
+
+The compact die is exactly 1.2:1, 23.1% smaller than the frozen die and under
+the goal. The goal is the area of our first estimate, a die of 1,452.96 x
+1,213.38 um, which came from the frozen netlist (1,006,354 um2). The patched
+netlist is a little smaller and gives the outline above.
+
+Compact macros
+--------------
+
+The macros keep the orientations of `Macros`_. Places are lower left corners
+in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Instances
+     - Orientation
+     - Place
+     - Row
+   * - fold banks
+     - R0
+     - x = 108.00 and 744.48, y = 1,075.70
+     - against the north core edge, centred
+   * - synthesis banks
+     - MX
+     - x = 561.60 and 1,018.24, y = 15.12
+     - against the south core edge, ending at its east end
+
+The fold row, two banks and the 40 um channel, takes 1,232.96 um of the
+1,419.84 um core width. West of the synthesis banks the south edge keeps the
+clock, register-port and scan pins, which end at x = 510.72 um.
+
+Compact regions
+---------------
+
+The frozen regions do not fit the smaller core, so the floorplan script
+derives them again from their own cell areas with the derivative's settings.
+Boxes are in um from the lower left corner of the die, and a density is the
+cell area of a region over its box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Region
+     - Box (lower left to upper right)
+     - Cells
+     - Density
+   * - southwest
+     - 15.8, 15.1 to 415.8, 880.7
+     - 9,095
+     - 60%
+   * - lane 0
+     - 452.8, 619.8 to 910.8, 1,039.4
+     - 6,871
+     - 58%
+   * - lane 1
+     - 940.8, 619.8 to 1,398.7, 1,039.4
+     - 6,765
+     - 56%
+   * - lane 2
+     - 452.8, 170.2 to 910.8, 589.8
+     - 6,787
+     - 56%
+   * - lane 3
+     - 940.8, 170.2 to 1,398.7, 589.8
+     - 6,804
+     - 57%
+   * - wrapper strips, one at each bank's pin edge
+     - y = 138.9 to 169.1 (synthesis banks) and 1,040.5 to 1,070.7 (fold
+       banks)
+     - 265 to 382 each
+     - 44% to 48%
+
+The southwest group is given 400 um of the south edge (southwest_width in the
+settings) and sized at the starting utilization of 60%, which makes it
+400 x 865.6 um. Between the wrapper strips of the two macro rows 871.4 um of
+height remain (y = 169.1 to 1,040.5 um), against the 937.2 um of the frozen
+square lane block. The quadrants therefore take that height less the 30 um
+gap between them, halved and rounded down to whole rows (419.58 um), and
+widen to 458.0 um to keep the largest lane at 58% (lane_density 0.58, against
+0.55 in the frozen level). The floorplan script keeps the quadrants square
+unless the rows leave less height, so the frozen level comes out as before.
+
+The lane block is again shifted 200 um east of the core's centre and leaves
+37 um channels on its west and east sides. The pocket between the southwest
+region and the west end of the synthesis banks (x = 415.8 to 561.6 um, below
+the lane block) is kept out of every region. It holds the stream's input
+registers beside the sample pins and the read port of the synthesis banks.
+
+Compact pin plan
+----------------
+
+The derivative keeps the edges, order, layers and pitch (3.36 um) of
+`Pins`_. Its plan is written by flow/pin_plan.tcl with the argument compact
+into flow/compact_pin_plan.txt, and the floorplan check holds the layout to
+it. Only the residual group moves, seven pitches (23.52 um) down, because its
+frozen top pin at y = 1,216.32 um lies above the compact die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 10 22 22
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Frozen centres
+     - Compact centres
+   * - east
+     - m_axis_tvalid, m_axis_tdata[0] to [23], from south to north
+     - Metal3
+     - y = 1,135.68 to 1,216.32 um
+     - y = 1,112.16 to 1,192.80 um
+
+The group now ends below the core's top edge (y = 1,194.48 um). It stands
+east of the fold row, which ends at x = 1,341.0 um, and above the lower edge
+of the fold banks (y = 1,075.70 um). Every other pin keeps its frozen centre.
+
+Routing estimate
+----------------
+
+We estimated that the derivative would use 29% to 33% of the global-route
+resources on average, against 25.4% at the frozen outline. An average says
+nothing about the reduction tree, where the product buses of the lanes and
+the folded sample meet in a lane block that now fills the height between the
+wrapper strips, so the outline was accepted only after trial global routes
+on the derived floorplan. The trials and their congestion maps are in the
+run record of the compact derivative, and the figures in the table of that
+record are those of the accepted layout.
+
+Grid, clock and views
+---------------------
+
+The grid has the structure described in `Power grid`_. Its static IR drop is
+reported against 3% per rail at the workload's activity in sign-off and at
+the flow's default activity in the flow's power stage. The clock pin stays at
+the southwest corner, and the trunk from it to the lanes is shorter than at
+the frozen outline. Insertion delay of at most 2.7 ns and skew of at most
+0.6 ns hold over both clocks, as for the frozen level.
+
+The derivative's views are built by make in its build folder. They are the
+filled GDS, the LEF with pin windows and antenna data, the Liberty models at
+the slow and fast corners, the netlist, the SPEF, the chip's SDC and the pin
+list. The text views among them (the LEF, both Liberty models, the SDC and the
+pin list) are committed in views/compact/, and the rest are built only.
