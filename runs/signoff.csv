@@ -13,6 +13,20 @@ oshun_cpd,setup_slack_ns,0.704345
 oshun_cpd,synth_cells,43496
 oshun_cpd,timed_endpoints,39414
 oshun_cpd,wire_length_um,2.85526e+06
+oshun_cpd_compact,bench_stall_cycles,0
+oshun_cpd_compact,bench_update_cycles,4168
+oshun_cpd_compact,cell_area_um2,850235
+oshun_cpd_compact,core_area_um2,1.6745e+06
+oshun_cpd_compact,die_area_um2,1.75576e+06
+oshun_cpd_compact,excepted_endpoints,0
+oshun_cpd_compact,exceptions,3
+oshun_cpd_compact,hold_slack_ns,0.119252
+oshun_cpd_compact,period_ns,7.518
+oshun_cpd_compact,power_mw,35.9447
+oshun_cpd_compact,setup_slack_ns,0.837889
+oshun_cpd_compact,synth_cells,43277
+oshun_cpd_compact,timed_endpoints,39444
+oshun_cpd_compact,wire_length_um,2.77724e+06
 oshun_cpd_eco1,bench_stall_cycles,0
 oshun_cpd_eco1,bench_update_cycles,4168
 oshun_cpd_eco1,cell_area_um2,853581
