@@ -136,3 +136,40 @@ a figure that the run did not produce.
      - 0
      - 0
      - 853,581
+   * - r14_compact, trial T1 (accepted)
+     - 6e87eae
+     - global route of the compact derivative, then routed (flow figures)
+     - +0.878 at global route, +0.863 routed
+     - 0.000
+     - +0.135 routed
+     - 4,994 first pass, 1 at the end
+     - 0 (router)
+     - -
+   * - r14_compact, trial T2 (lane block 20 um east)
+     - 6e87eae with lane shift 220 um
+     - global route
+     - +0.780
+     - 0.000
+     - -
+     - 4,901 first pass, 1 at the end
+     - -
+     - -
+   * - r14_compact, trial T3 (southwest group at 55%)
+     - 6e87eae with the southwest group at 55%
+     - global route, then routed as a probe (flow figures)
+     - +0.566 at global route, +0.581 routed
+     - 0.000
+     - -
+     - 3,867 first pass, 1 at the end
+     - -
+     - -
+   * - r14_compact
+     - c456ebd
+     - whole sign-off of all three levels and release run of the compact
+       derivative
+     - +0.838
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 850,235
