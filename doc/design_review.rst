@@ -301,7 +301,9 @@ derivative's plan. The status names the result of the covering run.
        each level to its own outline and utilization.
      - the compact level's floorplan check (utilization and outline against
        its own limits), and the die-area goal in its sign-off
-     - open
+     - passed in the record run of release 2.0: utilization 59.98% against
+       60% and die 1,755,759 um2 against the goal; the planted fault, a
+       derivative built on the frozen outline, fails the floorplan check
    * - CR-2
      - With the southwest region ending just short of the synthesis banks,
        the lanes had 848.6 um of width for the 937.2 um frozen lane block, and
@@ -316,7 +318,8 @@ derivative's plan. The status names the result of the covering run.
      - the region derivation in the specification's section Compact
        derivative, and the first placement's region densities and unit
        picture in the run record of the compact derivative
-     - open
+     - derived as specified; the first placement put the regions at 0.56 to
+       0.60 cell density (run record of the compact derivative)
    * - CR-3
      - The plan's own scaling (the same wire over 23% less area) gives 32.9%
        of the global-route resources, not 30%, and the lower lane block puts
@@ -328,7 +331,9 @@ derivative's plan. The status names the result of the covering run.
        congestion around the tree.
      - the trial global routes' first-pass overflow and congestion maps in the
        run record of the compact derivative, before detailed routing
-     - open
+     - T1 accepted at 4,994 first-pass overflowing tracks, 1 at the end of
+       global routing and none after detailed routing, with no overflow at the
+       tree; two more trials recorded against it
    * - CR-4
      - The plan counted on thinning the grid's Metal5 to relieve the tree. The
        core grid runs from the Metal1 rails straight to TopMetal1, and Metal5
@@ -345,7 +350,8 @@ derivative's plan. The status names the result of the covering run.
        grid as built.
      - the corrected section Power grid, sign-off's IR check of the compact
        level, and the default-activity figure in its run record
-     - open
+     - passed: 0.084% per rail in sign-off at the workload's activity, 1.86%
+       (VDD) and 1.55% (VSS) at the default activity
    * - CR-5
      - At 60% the southwest region would cover the west edge beside the sample
        pins. The stream's input registers then lose their pocket beside the
@@ -361,4 +367,6 @@ derivative's plan. The status names the result of the covering run.
      - the floorplan check against the derivative's pin plan, sign-off's
        port-budget checks of the compact level, and the integration check
        with two compact copies
-     - open
+     - passed in the record run of release 2.0: 179 of 179 pins on the
+       derivative's plan, the port budgets met at both corners, and the
+       integration check with two compact copies

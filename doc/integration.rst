@@ -13,7 +13,55 @@ specification*.
 
 Figures on this page come from the release sign-off run named in the README,
 and from ``make eco-views`` on the same final database of release 1.2, unless
-a sentence names another source.
+a sentence names another source. Release 2.0 adds a second layout of the same
+design, the compact derivative, described in the next section, whose figures
+come from the release 2.0 record run and ``make compact-views`` on its final
+database.
+
+Compact derivative (release 2.0)
+================================
+
+Release 2.0 adds a second layout of the release 1.2 design, the compact
+derivative ``oshun_cpd_compact``, for a chip that needs the area back. The
+register map, the function, the ports and their budgets, the clocks and the
+scan chains' count equal release 1.2's, and the cell keeps the name
+oshun_cpd, so a chip uses either layout but not both. Its views are in
+views/compact/ with the same file names, and ``make compact-views`` builds
+the GDS, netlists and SPEF in build/compact/views/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - For the chip
+     - Release 1.2 layout
+     - Compact derivative
+   * - outline
+     - 1,654.56 x 1,379.70 um
+     - 1,451.52 x 1,209.60 um
+   * - residual pins, east edge
+     - y = 1,135.68 to 1,216.32 um
+     - y = 1,112.16 to 1,192.80 um
+   * - every other pin
+     - as in `Pins`_
+     - the same edge, layer and position
+   * - mean clock insertion, slow corner (chip SDC)
+     - clk 1.709 ns, reg_clk 1.803 ns
+     - clk 1.522 ns, reg_clk 1.695 ns
+   * - mean clock insertion, fast corner (chip SDC)
+     - clk 0.770 ns, reg_clk 0.772 ns
+     - clk 0.698 ns, reg_clk 0.724 ns
+   * - TopMetal1 supply straps
+     - every 75.6 um
+     - every 75.6 um, over the smaller die
+
+The chip's TopMetal2 straps cross at the same 100 um pitch, and the same
+fill, keep-out and scan rules apply. The integration check places two
+compact copies from the committed views, routes every chip net to both in
+detail and times their ports at both corners (``make compact-integration-check``).
+In the release 2.0 record run its tightest margins were +1.648 ns setup at the sample
+inputs (slow corner) and +0.077 ns hold at s_axil_rdata (fast corner), and
+reg_clk arrived 0.023 to 0.063 ns after clk at each copy.
 
 Release 1.3
 ===========
@@ -449,7 +497,9 @@ What the chip provides
 Sign-off state
 ==============
 
-Release 1.3 is signed off at both levels, in the whole sign-off and in the
-release runs that the README names, and the sign-off's pending list is
-empty. The README lists what stays untested. The slow and fast SPEF views
+Release 2.0 is signed off at all three levels, the frozen release 1.1
+design, the ECO level of release 1.2 and the compact derivative, in the whole
+sign-off that the README names, and the derivative also in its release run.
+Release 1.3's release runs of the two released levels stand, since neither
+level changed. The sign-off's pending list is empty. The README lists what stays untested. The slow and fast SPEF views
 differ only by the extraction's rounding, as stated above.
