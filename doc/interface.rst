@@ -516,12 +516,25 @@ Requests that meet
        normally. The register port sees the reset from the first reg_clk edge
        after the edge R at which it takes effect, so a ready can still rise at
        R. A ready that rose at R or earlier completes its transfer, with the
-       handshake at R + 2 at the latest. A PLAN_START or BIST_START in such a
-       CTRL write reaches the core a few cycles after R and is lost if the
-       core is still in reset then. The register domain takes a PLAN_START
-       all the same and clears PLAN_DONE and PLAN_REFUSED, while neither
-       PLAN_BUSY nor BIST_BUSY rises, so the host must start again after the
-       reset. Accesses to other registers complete as usual.
+       handshake at R + 2 at the latest. The core acts on a PLAN_START or
+       BIST_START at clk edge W + 1 of the handshake edge W. A start that
+       the core acts on at R or earlier runs until the reset stops it, and
+       one in a write with its handshake at R or later reaches a core in
+       reset and is lost. Either way the start is lost, and after the reset
+       PLAN_BUSY, BIST_BUSY, BIST_DONE, BIST_FAIL and BIST_REFUSED read 0.
+       The register domain takes a PLAN_START all the same and clears
+       PLAN_DONE and PLAN_REFUSED, so PLAN_DONE reads 0 until a later run
+       finishes, and the host must start again after the reset. A CTRL write
+       whose ready would rise after R is held off until the reset ends and
+       then completes, and its start acts as usual. Accesses to other
+       registers complete as usual.
+   * - A core reset during BIST
+     - BIST ends at once, whatever element it is in, and the reset clears
+       BIST_BUSY, BIST_DONE, BIST_FAIL and BIST_REFUSED. After the reset
+       both synthesis banks are invalid and the fold starts with k = 0, as
+       after every core reset. A new BIST_START is accepted while the loop
+       stays disabled, and it runs the whole test from its start (*oshun-cpd
+       specification*, section A core reset during BIST).
    * - The commit request is set in the reg_clk cycle of the core's
        acknowledge
      - The set wins and the request stays pending, so the next block end
@@ -667,3 +680,10 @@ clock. The resets are independent, and either may be asserted at any time.
 No port accepts a transfer while the logic behind it is in reset. An access
 that starts in the first cycle after a reset ends is answered as usual, after
 the ready of its port has risen.
+
+test_mode must be low in functional use. With test_mode high the
+synchronizers are bypassed: a reset takes effect as soon as its pin falls and
+ends as soon as it rises, with the effects in the table above. test_mode may
+change only while both reset pins have held one level for at least two
+cycles of their own clocks. A change under that rule is seen at no port (see
+the *oshun-cpd specification*, section Clocks, resets and modes).

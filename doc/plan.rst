@@ -161,7 +161,7 @@ reference model.
    * - input x, residual r
      - 12-bit I and Q, packed as {Q, I} in 24 bits
    * - fold accumulator
-     - 24-bit I and Q, one 48-bit word per bin
+     - 24-bit I and Q, one 48-bit word {Q, I} per bin, I in bits 23:0
    * - folded sample f
      - 16-bit I and Q
    * - phasor
@@ -173,7 +173,8 @@ reference model.
    * - synthesis accumulator
      - 36 bits
    * - comb sample c
-     - 16-bit I and Q, 4 fraction bits, one 32-bit word per bin
+     - 16-bit I and Q, 4 fraction bits, one 32-bit word {Q, I} per bin, I in
+       bits 15:0
 
 Rounding is rnd(v, s) = floor((v + 2^(s-1)) / 2^s) for s > 0 and rnd(v, 0) = v,
 so a half rounds up (rnd(8, 4) = 1 and rnd(-8, 4) = 0). Saturation satN(v)
@@ -432,6 +433,83 @@ run, and holds both low while scan_en is high. An assertion in each wrapper
 checks the rule. A_DLY is tied to 1, A_BM and A_BIST_BM to all ones, and
 A_BIST_CLK and A_CLK both take clk.
 
+Faults the test detects
+-----------------------
+
+The sequence and the fault classes follow *Memory Testing* (chapter 7 of
+the Advanced Reliable Systems Lab's course notes, National Central
+University, sections Tests for Detecting SAFs & TFs, March Tests for CFs and
+Tests for Word-Oriented Memories) and *Memory Test* (VLSI Testing Lab,
+National Chiao Tung University, section on fault models). On the solid background every bit of a word holds
+the same value, so the word-oriented March C- behaves as the bit-oriented
+March C- between cells of different words. The intra-word elements then add
+the patterns between bits of one word that a solid background cannot give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Fault class
+     - Detected
+     - Reason
+   * - Stuck-at 0 or 1 in a cell
+     - yes
+     - every cell is written and read as 0 and as 1
+   * - Transition fault, up or down
+     - yes
+     - up(r D, w D') and the read that follows, in both directions
+   * - Address-decoder fault, including two addresses that reach one word
+     - yes
+     - March C- reads every address after writes in both address orders
+   * - Coupling between cells of different words (inversion, idempotent,
+       state)
+     - yes
+     - March C- covers two-cell coupling in both address orders, and the solid
+       background makes every bit position behave alike
+   * - State coupling between two bits of one word
+     - yes
+     - any two bit positions of a word differ in at least one of the
+       backgrounds 1 to 6, so each pair is read as 00, 11, 01 and 10
+   * - Deceptive read-destructive fault (a read returns the stored value and
+       then inverts the cell)
+     - no
+     - no element reads a word twice without a write between the reads
+   * - Data-retention fault
+     - no
+     - the sequence has no pause, and each cell is read within about 520
+       cycles of its write
+   * - Pattern-sensitive faults of three or more cells
+     - no
+     - a march test does not target them
+
+Each wrapper compares every read of its own macro, so a failure is reported
+per macro. STATUS.BIST_FAIL has one bit for each (fold bank 0 in bit 4, fold
+bank 1, synthesis bank 0, synthesis bank 1 in bit 7). A fault in one macro
+sets its bit alone, and the three other macros pass. The bits are valid with
+BIST_DONE and cleared at the next accepted start.
+
+The testbench checks this table with faults placed into one word of one
+macro through its own simulation model of the macro, which passes the kit's
+behavioural model every access and changes the data or address at its pins.
+The bist run of the bench applies one fault per BIST run, and a plus-argument
+places one fault for a whole run.
+
+A core reset during BIST
+------------------------
+
+A core reset ends BIST at any point, in the drain before A_BIST_EN rises or in
+any element. The macros then follow rules M5 to M7 of `Memory access rules`_:
+the sequence ends after the operation sampled at R, both enables are low from
+R + 1, and A_BIST_EN stays high up to R + 1 and is low from R + 2. The
+wrappers' fail flags clear with the reset. After it STATUS reads BIST_BUSY,
+BIST_DONE, BIST_FAIL and BIST_REFUSED as 0, both synthesis banks are invalid,
+and the fold starts with k = 0 at the first sample after the reset, as after
+every core reset. Nothing of the cut run is kept. A BIST start after the reset
+ends is accepted as long as the loop stays disabled, and its run starts from
+operation 0 at W + 16 of its own handshake edge W. A run cut during
+up(r D) can leave the macros with any mixture of the backgrounds, which the
+next run's first element overwrites.
+
 Memory access rules
 ===================
 
@@ -507,6 +585,12 @@ R the edge at which a core reset takes effect. Bin numbers count modulo 256.
    * - M8
      - tied pins
      - A_DLY is 1 and A_BM and A_BIST_BM are all ones at every edge.
+   * - M9
+     - write data
+     - A fold write of bin k for a sample carries the new accumulator of
+       rule 2 of `Number formats and arithmetic`_ as {Q, I}. A synthesis
+       write of bin k carries the update's comb sample c[k] as {Q, I}. Both
+       equal the reference model's values to the bit.
 
 STATUS.BIST_BUSY is set before the drain ends, so for a few edges after it
 rises the fold still writes and reads. That is intended, since those samples
@@ -564,8 +648,22 @@ window of the register flops, which could then store a wrong entry or go
 metastable. With the assertion synchronized to clk, those flops clear on one
 clk edge, which the register domain sees as a clean write or no write.
 reg_rst_n is synchronized on reg_clk for the same reason in the other
-direction. With test_mode high, as in scan test, the raw pins drive the
-internal resets.
+direction.
+
+test_mode selects the raw pins instead. With test_mode high, as in scan test,
+rst_n clears the core and reg_rst_n the register domain as soon as the pin
+falls, with no clock edge, and each reset ends as soon as its pin rises.
+Everything else that the interface document gives for a reset holds, and only
+the delays from the pin change. test_mode drives nothing but the two reset
+multiplexers, since scan_en alone drives the clock gates' test enables and the
+wrappers' hold of the memory enables. It may change only while both reset pins
+have held one level for at least two edges of their own clocks. Each
+synchronizer then already shows its pin, so the change moves no internal reset
+and no port, in either mode. In functional use test_mode must be low, because
+with it high a reset's release is not synchronized to its clock, and the
+macro's timing is signed off with test_mode low. With test_mode high, holding
+both pins low clears the macro as a functional reset does, which the chip's
+test program can use before capture.
 
 .. list-table::
    :header-rows: 1
