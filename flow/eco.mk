@@ -14,7 +14,7 @@ eco-synth: $(ECO_SYNTH)
 
 # Patched copy of the RTL, bench, model and cases; the frozen files stay as
 # they are
-$(ECO_SRC)/patched: $(call inputs,eco_src,$(ECO_PATCHES) $(RTL_FILES) tb/oshun_tb_memory.sv tb/oshun_tb.sv $(wildcard model/*.py) $(wildcard tests/cases/*))
+$(ECO_SRC)/patched: $(call inputs,eco_src,$(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(wildcard model/*.py) $(wildcard tests/cases/*))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
