@@ -142,6 +142,8 @@ class OshunCpd:
         self.saturations = {}
         self.events = []
         self.sample_count = 0
+        self.fold_writes = []
+        self.synthesis_writes = []
         self.register_reset()
         self.core_reset()
 
@@ -395,10 +397,18 @@ class OshunCpd:
             else:
                 self.fold_re[k] = self._saturate(self.fold_re[k] + r_re, 24, "fold")
                 self.fold_im[k] = self._saturate(self.fold_im[k] + r_im, 24, "fold")
+            self.fold_writes.append((self.fold_re[k], self.fold_im[k]))
             if k == BINS - 1:
                 self.period += 1
                 if self.period == self.block_periods:
                     self._block_end(edge + 3)
+        # Not folding only after BIST, up to the next k = 0. The samples accepted before the
+        # stream is held still fold into the abandoned block, and which ones they are depends
+        # on the timing of the start, so each sample gets the word its fold write would carry.
+        elif self.period == 0:
+            self.fold_writes.append((r_re, r_im))
+        else:
+            self.fold_writes.append((sat(self.fold_re[k] + r_re, 24), sat(self.fold_im[k] + r_im, 24)))
 
         self.phase = (k + 1) % BINS
         self.last_edge = edge
@@ -471,6 +481,7 @@ class OshunCpd:
                   for line in range(LINES) if self.slots[line][0]]
         playback_re = [0] * BINS
         playback_im = [0] * BINS
+        comb = []
         for k in range(BINS):
             sum_re = 0
             sum_im = 0
@@ -480,8 +491,10 @@ class OshunCpd:
                 sum_im += a_re * SIN[p] + a_im * COS[p]
             comb_re = self._saturate(rnd(sum_re, 11), 16, "comb")
             comb_im = self._saturate(rnd(sum_im, 11), 16, "comb")
+            comb.append((comb_re, comb_im))
             playback_re[k] = rnd(comb_re, 4)
             playback_im[k] = rnd(comb_im, 4)
+        self.synthesis_writes.append(comb)
         return playback_re, playback_im
 
 
