@@ -42,6 +42,10 @@ VALID = 1 << 31
 # Expected word: the output may be lost at a core reset and is not checked
 LOST = 1 << 8
 
+# Last word of the fold and comb files, one bit above the data
+FOLD_END = 1 << 48
+COMB_END = 1 << 32
+
 # Estimates for the cycle count and for keeping host actions away from block ends.
 # An AXI4-Lite access is taken as at most 16 clk cycles, so at most 8 samples pass during it.
 AXI_CYCLES = 16
@@ -373,6 +377,22 @@ class Case:
         words.append(word(OP_SCHEDULE_END, 0, 0))
         return words
 
+    def fold_words(self):
+        """Fold write of each sample as {Q, I}, 24 bits each, in sample order."""
+        words = ["%06x%06x" % (im & 0xFFFFFF, re & 0xFFFFFF) for re, im in self.model.fold_writes]
+        if len(words) != self.samples:
+            raise ModelError("%s: %d fold words for %d samples" % (self.name, len(words), self.samples))
+        words.append("%013x" % FOLD_END)
+        return words
+
+    def comb_words(self):
+        """Synthesis writes of each update as {Q, I}, 16 bits each, bins 0 to 255 in update order."""
+        words = []
+        for comb in self.model.synthesis_writes:
+            words += ["%04x%04x" % (im & 0xFFFF, re & 0xFFFF) for re, im in comb]
+        words.append("%09x" % COMB_END)
+        return words
+
     def files(self):
         self.check_windows()
         self.set_markers()
@@ -380,11 +400,15 @@ class Case:
         ctl = [HEADER] + self.control
         exp = [HEADER] + self.expected
         sch = [HEADER] + self.schedule()
+        fld = [HEADER] + self.fold_words()
+        cmb = [HEADER] + self.comb_words()
         return {
             self.name + ".smp": "\n".join(smp) + "\n",
             self.name + ".ctl": "\n".join(ctl) + "\n",
             self.name + ".exp": "\n".join(exp) + "\n",
             self.name + ".sch": "\n".join(sch) + "\n",
+            self.name + ".fld": "\n".join(fld) + "\n",
+            self.name + ".cmb": "\n".join(cmb) + "\n",
         }
 
     def summary(self):
