@@ -349,8 +349,7 @@ class Case:
         """Block ends as the model saw them, for the testbench's memory checks.
 
         Each word gives the index of the block's last sample, what the block end did (0 the
-        block is discarded, 1 update, 2 commit) and the block length in force after it, or 0
-        where a core reset comes first and sets the length again.
+        block is discarded, 1 update, 2 commit) and the block length in force after it.
         """
         words = []
         events = self.model.events
@@ -361,14 +360,7 @@ class Case:
             action = SCHEDULE_ACTIONS.get(following, 0)
             periods = event["periods"]
             if action == SCHEDULE_ACTIONS["commit"]:
-                periods = self.model.block_periods
-                for later in events[index + 2:]:
-                    if later["kind"] == "core_reset":
-                        periods = 0
-                        break
-                    if later["kind"] == "block_end":
-                        periods = later["periods"]
-                        break
+                periods = events[index + 1]["periods"]
             words.append(word(OP_BLOCK_END, action | periods << 8, event["sample"]))
         words.append(word(OP_SCHEDULE_END, 0, 0))
         return words

@@ -441,7 +441,7 @@ class OshunCpd:
         self.forced_commit = False
         self.commit_pending = False
         self.pending.append((edge + 2, None, 0, "clear"))
-        self._record("commit", edge=edge)
+        self._record("commit", edge=edge, periods=self.block_periods)
 
     def _update(self, edge):
         self._fit(self.fold_re, self.fold_im)
