@@ -7,7 +7,8 @@ import os
 import sys
 
 from oshun_model import (ADDR_CARRIER, ADDR_CONFIG, ADDR_CTRL, ADDR_ID, ADDR_LINE, ADDR_PLAN_INFO,
-                         ADDR_STATUS, BINS, CARRIERS, GROUPS, CTRL_BIST_START, CTRL_COMMIT, CTRL_PLAN_START, LINES,
+                         ADDR_STATUS, BINS, BIST_MACROS, CARRIERS, GROUPS, CTRL_BIST_START, CTRL_COMMIT,
+                         CTRL_PLAN_START, LINES,
                          ModelError, OshunCpd, STATUS_BIST_BUSY, STATUS_BIST_DONE, STATUS_BIST_FAIL,
                          STATUS_BIST_REFUSED, STATUS_COMMIT_PENDING, STATUS_LOOP_ENABLED,
                          STATUS_PLAN_BUSY, STATUS_PLAN_DONE, STATUS_PLAN_REFUSED, STATUS_UPDATE_COUNT,
@@ -28,6 +29,7 @@ OP_READ_EITHER = 0x14
 OP_POLL = 0x15
 OP_CORE_RESET = 0x16
 OP_REG_RESET = 0x17
+OP_BIST_CUT = 0x18
 OP_MARK = 0x19
 OP_STALL_IGNORE = 0x1A
 OP_CTL_END = 0x1F
@@ -62,6 +64,24 @@ SYNTHESIS_PASS = (PASS_CYCLES + 200, 2 * PASS_CYCLES - 200)
 # Control word flag of a write that starts BIST
 ARG_BIST_START = 1 << 18
 
+# BIST at the macros in edges after the start's handshake edge W: A_BIST_EN rises at
+# W + 12 and operation n is sampled at W + 16 + n
+BIST_EN_FIRST = 12
+BIST_FIRST_OPERATION = 16
+
+# Edges R - W of a core reset in each part of the BIST sequence
+BIST_DRAIN = (1, BIST_EN_FIRST - 1)
+BIST_BEFORE_OPERATIONS = (BIST_EN_FIRST, BIST_FIRST_OPERATION - 1)
+BIST_FIRST_ELEMENT = (BIST_FIRST_OPERATION, BIST_FIRST_OPERATION + 255)
+BIST_FINAL_READ = (BIST_FIRST_OPERATION + 2304, BIST_FIRST_OPERATION + 2559)
+BIST_COLUMN_2 = (BIST_FIRST_OPERATION + 5120, BIST_FIRST_OPERATION + 6399)
+BIST_LAST_ELEMENT_END = (BIST_FIRST_OPERATION + 9000, BIST_FIRST_OPERATION + 10239)
+
+# Macro fault classes in the order of their codes in the .flt file, from 1
+FAULT_CLASSES = ("sa0", "sa1", "tf_up", "tf_down", "adf", "cfid_up0", "cfid_up1", "cfid_down0", "cfid_down1",
+                 "cfst_00", "cfst_01", "cfst_10", "cfst_11", "drdf", "rdf")
+FAULT_END = 0x1F
+
 # Downstream plan of 64 QAM carriers, 57 to 435 MHz on a 6 MHz raster
 QAM_PLAN = [228 + 24 * n for n in range(64)]
 
@@ -87,6 +107,25 @@ def config_word(enable, block_periods, fold_shift, step_shift):
 
 def word(op, arg, data):
     return "%02x%06x%08x" % (op, arg & 0xFFFFFF, data & 0xFFFFFFFF)
+
+
+def fault_word(text):
+    """Fault word of the .flt file from the bench's plusarg syntax, e.g. sa0,fold0,17,45."""
+    fields = text.split(",")
+    kind = fields[0]
+    numbers = [int(field) for field in fields[2:]]
+    second_word = second_bit = bit = 0
+    if kind == "adf":
+        first_word, second_word = numbers
+    elif kind.startswith("cfid"):
+        first_word, bit, second_word, second_bit = numbers
+    elif kind.startswith("cfst"):
+        first_word, bit, second_bit = numbers
+        second_word = first_word
+    else:
+        first_word, bit = numbers
+    return ((FAULT_CLASSES.index(kind) + 1) << 56 | BIST_MACROS.index(fields[1]) << 48 | first_word << 40
+            | bit << 32 | second_word << 24 | second_bit << 16)
 
 
 class Case:
@@ -309,6 +348,71 @@ class Case:
         self.held_cycles += BIST_CYCLES
         self.timing_known = False
 
+    def _bist_start(self, fault):
+        """Accepted BIST start, with the fault that its run meets in the macros (None or plusarg text)."""
+        self.write(ADDR_CTRL, CTRL_BIST_START)
+        if not self.model.bist_busy or self.model.events[-1]["kind"] != "bist_start":
+            raise ModelError("%s: BIST start refused" % self.name)
+        self.model.events[-1]["fault"] = fault
+
+    def bist_cut(self, mark_id, window, wait, refused_start=False, fault=None):
+        """BIST start with the stream held, cut by a core reset that takes effect at R inside `window`.
+
+        `window` bounds R - W, and `wait` is the number of cycles from the write's response
+        to the reset pin. A second start while the run is in progress, refused, leaves
+        BIST_REFUSED set for the reset to clear. The stream resumes at phase 0 after the reset.
+        """
+        start = self.samples
+        self.sync(mark_id, gap=0)
+        self.at(start)
+        self.stall_ignore(True)
+        self._bist_start(fault)
+        if refused_start:
+            self.write(ADDR_CTRL, CTRL_BIST_START)
+            if not self.model.bist_refused:
+                raise ModelError("%s: second BIST start accepted" % self.name)
+            self.read(ADDR_STATUS)
+        self.control.append(word(OP_WAIT_CYCLES, wait, 0))
+        self._hold_time(wait)
+        self.core_reset(6)
+        self.control.append(word(OP_BIST_CUT, window[0], window[1]))
+        self.mark(mark_id)
+        self.read(ADDR_STATUS)
+        self.at(start + 1)
+        self.stall_ignore(False)
+
+    def bist_held(self, mark_id, faults):
+        """Whole BIST runs back to back with the stream held, one for each fault (None for a fault-free run).
+
+        After each run STATUS must show BIST_DONE with the fail flag of the faulty macro, or
+        none for a fault that the sequence does not detect.
+        """
+        start = self.samples
+        self.sync(mark_id)
+        self.at(start)
+        self.stall_ignore(True)
+        for fault in faults:
+            self._bist_start(fault)
+            self.poll(ADDR_STATUS, STATUS_BIST_DONE, STATUS_BIST_DONE, BIST_CYCLES)
+            fail = 0
+            if fault is not None:
+                fields = fault.split(",")
+                fail = self.model.bist_fail_flags(fields[0], fields[1])
+            self.model.bist_complete(fail)
+            self.read(ADDR_STATUS)
+        self.mark(mark_id)
+        self.at(start + 1)
+        self.stall_ignore(False)
+
+    def fault_files(self):
+        """The .flt file, one fault word for each accepted BIST start, for a case that has a fault."""
+        starts = [event for event in self.model.events if event["kind"] == "bist_start"]
+        if not any(event.get("fault") for event in starts):
+            return {}
+        words = ["%016x" % (fault_word(event["fault"]) if event.get("fault") else 0) for event in starts]
+        words.append("%016x" % (FAULT_END << 56))
+        return {self.name + ".flt": "\n".join([HEADER] + words) + "\n"}
+
     def end(self):
         self.stream.append([OP_END, 0, 0])
         self.control.append(word(OP_CTL_END, 0, 0))
@@ -377,6 +481,7 @@ class Case:
             self.name + ".ctl": "\n".join(ctl) + "\n",
             self.name + ".exp": "\n".join(exp) + "\n",
             self.name + ".sch": "\n".join(sch) + "\n",
+            **self.fault_files(),
         }
 
     def summary(self):
@@ -733,6 +838,14 @@ def case_plan_edges():
     return case
 
 
+# One fault in each BIST run of the sweep: stuck-at faults in every macro, then
+# the other classes, all detected except the deceptive read-destructive fault
+BIST_SWEEP = ["sa0,fold0,17,45", "sa1,fold0,230,2", "sa0,fold1,91,33", "sa1,fold1,5,47",
+              "sa0,synthesis0,128,31", "sa1,synthesis0,63,12", "sa0,synthesis1,254,7", "sa1,synthesis1,40,20",
+              "tf_up,fold1,77,40", "adf,fold1,12,201", "cfid_up0,fold1,150,44,60,3", "cfst_11,fold0,99,46,9",
+              "drdf,synthesis1,222,25"]
+
+
 def case_bist():
     bins = plan_bins(QAM_PLAN)[:8]
     case = Case("bist", LineSignal(CPD_LINES, 4, 6, 106), gaps_64msps(Random64(6)))
@@ -762,7 +875,45 @@ def case_bist():
     case.at(9000)
     case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
     case.write(ADDR_CTRL, CTRL_COMMIT)
-    case.run_to(8704 + 2 * 4096 + 2600)
+
+    # Loop disabled at the block end after the update
+    case.at(8704 + 2 * 4096 + 2600)
+    case.write(ADDR_CONFIG, config_word(0, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+
+    # Core resets in the drain, with A_BIST_EN high before operation 0, in the first
+    # March element, in its final read element, in the second column background and
+    # near the end of the last element. The write's response reaches the bench at W + 2,
+    # so R - W is the wait plus 4, and 12 more with the refused start and its STATUS read
+    # (7, 13, 136, 2436, 5776 and 10166). The last run meets a fault that its March
+    # detects before the reset.
+    cut = 8704 + 3 * 4096 + 300
+    case.run_to(cut)
+    case.bist_cut(2, BIST_DRAIN, 3)
+    case.run_to(case.samples + 300)
+    case.bist_cut(3, BIST_BEFORE_OPERATIONS, 9)
+    case.run_to(case.samples + 300)
+    case.bist_cut(4, BIST_FIRST_ELEMENT, 120, refused_start=True)
+    case.run_to(case.samples + 300)
+    case.bist_cut(5, BIST_FINAL_READ, 2420, refused_start=True)
+    case.run_to(case.samples + 300)
+    case.bist_cut(6, BIST_COLUMN_2, 5772)
+    case.run_to(case.samples + 300)
+    case.bist_cut(7, BIST_LAST_ELEMENT_END, 10162, fault="sa1,synthesis1,200,30")
+    case.run_to(case.samples + 300)
+
+    # A whole fault-free run, then one run for each fault
+    case.bist_held(8, [None] + BIST_SWEEP)
+
+    # Loop enabled again: the first block end after the reset commits, the next one updates
+    restart = case.samples
+    case.at(restart + 300)
+    case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+    fold_start = restart + (BINS - case.model.phase) % BINS
+    case.at(fold_start + 8191 + 2600)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+    case.run_to(fold_start + 8191 + 2700)
     case.end()
     return case
 

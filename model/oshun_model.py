@@ -39,6 +39,14 @@ STATUS_LOOP_ENABLED = 1 << 10
 STATUS_PLAN_REFUSED = 1 << 11
 STATUS_UPDATE_COUNT = 0xFFFF << 16
 
+# Memory BIST fault model of the oshun-cpd specification, section Memory BIST:
+# the classes that the sequence detects and those that escape it, and the
+# macros in the order of their STATUS.BIST_FAIL bits from bit 4
+BIST_MACROS = ("fold0", "fold1", "synthesis0", "synthesis1")
+BIST_DETECTED = ("sa0", "sa1", "tf_up", "tf_down", "adf", "cfid_up0", "cfid_up1", "cfid_down0", "cfid_down1",
+                 "cfst_00", "cfst_01", "cfst_10", "cfst_11")
+BIST_ESCAPES = ("drdf",)
+
 RESP_OKAY = 0
 RESP_SLVERR = 2
 
@@ -290,18 +298,28 @@ class OshunCpd:
         self.folding = False
         self._record("bist_start")
 
-    def bist_complete(self):
-        """The BIST run started earlier has finished without a fault."""
+    def bist_complete(self, fail=0):
+        """The BIST run started earlier has finished, with the fail flags of BIST_FAIL."""
         if not self.bist_busy:
             raise ModelError("BIST completion without a running BIST")
         self.bist_busy = False
         self.bist_done = True
+        self.bist_fail = fail
         self.playback_re = None
         self.playback_im = None
         self.comb_label = 0
         self.flush_next = True
         self.folding = False
         self._record("bist_end")
+
+    @staticmethod
+    def bist_fail_flags(fault_class, macro):
+        """BIST_FAIL after a run with one fault of `fault_class` in `macro`."""
+        if fault_class in BIST_ESCAPES:
+            return 0
+        if fault_class not in BIST_DETECTED:
+            raise ModelError("fault class %s is outside the BIST fault model" % fault_class)
+        return 1 << BIST_MACROS.index(macro)
 
     # Core domain
 
