@@ -95,6 +95,11 @@ reason = "word-aligned addresses; no register field uses these write-data bits (
 patch = "tests/faults/bist_data_bit.patch"
 fails = "bench"
 
+# A stuck-at cell in a macro model must fail the memory BIST run
+[[fault]]
+patch = "tests/faults/macro_stuck_at.patch"
+fails = "bench"
+
 # A fold write during a core reset must fail the memory checks at the macro
 # pins, since every bin it can reach is rewritten before it is read
 [[fault]]
