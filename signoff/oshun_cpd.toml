@@ -95,9 +95,10 @@ reason = "word-aligned addresses; no register field uses these write-data bits (
 patch = "tests/faults/bist_data_bit.patch"
 fails = "bench"
 
-# A stuck-at cell in a macro model must fail the memory BIST run
+# A fold write that stores one wrong bit must fail the write data check at the
+# fold banks' pins (rule M9), long before the residual can show it
 [[fault]]
-patch = "tests/faults/macro_stuck_at.patch"
+patch = "tests/faults/write_data_bit.patch"
 fails = "bench"
 
 # A fold write during a core reset must fail the memory checks at the macro
