@@ -30,6 +30,9 @@ OP_CORE_RESET = 0x16
 OP_REG_RESET = 0x17
 OP_MARK = 0x19
 OP_STALL_IGNORE = 0x1A
+OP_CORE_RESET_AFTER = 0x1B
+OP_PLACEMENT = 0x1C
+OP_TEST_MODE = 0x1D
 OP_CTL_END = 0x1F
 
 # Schedule opcodes and block end actions
@@ -62,6 +65,16 @@ SYNTHESIS_PASS = (PASS_CYCLES + 200, 2 * PASS_CYCLES - 200)
 # Control word flag of a write that starts BIST
 ARG_BIST_START = 1 << 18
 
+# A write started at a reg_clk edge has its ready up two edges later, and a core reset
+# takes effect two edges after its pin falls. A start placed before the reset has the pin
+# fall RESET_AFTER_START cycles after the write starts, long enough for BIST to reach its
+# first operations before the reset cuts it.
+READY_AFTER_START = 2
+RESET_EFFECT = 2
+RESET_AFTER_START = 40
+PLACEMENT_HELD = 1 << 16
+PLACEMENT_READ = 1 << 17
+
 # Downstream plan of 64 QAM carriers, 57 to 435 MHz on a 6 MHz raster
 QAM_PLAN = [228 + 24 * n for n in range(64)]
 
@@ -79,6 +92,11 @@ ANALOG_PLAN = ANALOG_VISUAL + [code + 18 for code in ANALOG_VISUAL] + [2220 + 24
 # Sums, differences and third-order beats fall on codes 19, 20, 260 and 261, on the band
 # edges and just outside them, and fewer than 32 lines are listed.
 SPARSE_PLAN = [(5, 601), (22, 280), (37, 130), (58, 19), (63, 38)]
+
+# Three QAM carriers 6 MHz apart, which list the beats at 6 and 12 MHz, and a fourth that
+# adds 18 MHz. The planner walks every triple of the 64 slots all the same.
+SHORT_PLAN = [444, 468, 492]
+SHORT_PLAN_ADDED = 516
 
 
 def config_word(enable, block_periods, fold_shift, step_shift):
@@ -264,6 +282,64 @@ class Case:
         if not window[0] <= effect <= window[1]:
             raise ModelError("%s: core reset %d cycles after the block end, outside %s" % (self.name, effect, window))
         self.core_reset_in_traffic(cycles)
+
+    def start_meets_core_reset(self, data, placement, cycles=20):
+        """CTRL write of a start whose ready rises before, at or after the edge R of a core reset.
+
+        The pin is scheduled at the reg_clk edge at which the write starts. Before R, the start
+        reaches the core and a STATUS read still sees it run, and then the reset stops it. At R,
+        the register domain takes the write, but the start reaches a core in reset and is lost,
+        which the model gets from the same order, write then reset, and BIST is not announced to
+        the memory checks. After R, the write waits for the reset to end and then starts as usual.
+        """
+        if not self.held:
+            raise ModelError("%s: core reset against a write while the stream runs" % self.name)
+        if placement == "before":
+            delay = RESET_AFTER_START
+        elif placement in ("at", "after"):
+            delay = 0
+        else:
+            raise ModelError("%s: no placement %s" % (self.name, placement))
+        self.control.append(word(OP_CORE_RESET_AFTER, delay | cycles << 12, 0))
+        self._hold_time(delay + cycles + 4)
+
+        if placement == "before":
+            self.write(ADDR_CTRL, data)
+            self.read(ADDR_STATUS)
+            self.model.core_reset()
+        elif placement == "at":
+            response = self.model.write(ADDR_CTRL, data)
+            self.control.append(word(OP_WRITE, ADDR_CTRL | response << 16, data))
+            self._span(AXI_SAMPLES)
+            self._hold_time(AXI_CYCLES)
+            self.model.core_reset()
+        else:
+            self.wait_cycles(RESET_EFFECT)
+            self.model.core_reset()
+            self.write(ADDR_CTRL, data)
+
+        if placement == "after":
+            self.control.append(word(OP_PLACEMENT, PLACEMENT_HELD, 0))
+        else:
+            offset = READY_AFTER_START - delay - RESET_EFFECT
+            self.control.append(word(OP_PLACEMENT, offset & 0xFFFF, 0))
+
+    def core_reset_in_test_mode(self, cycles):
+        """Core reset with test_mode high and a STATUS read started as the pin falls.
+
+        The pin bypasses its synchronizer, so the reset takes effect at the edge after which the
+        pin falls, and the read, whose ready would rise two edges later, is held off.
+        """
+        if not self.held:
+            raise ModelError("%s: core reset while the stream runs" % self.name)
+        self.control.append(word(OP_CORE_RESET_AFTER, cycles << 12, 0))
+        self._hold_time(cycles + 4)
+        self.model.core_reset()
+        self.read(ADDR_STATUS)
+        self.control.append(word(OP_PLACEMENT, PLACEMENT_HELD | PLACEMENT_READ, 0))
+
+    def test_mode(self, level):
+        self.control.append(word(OP_TEST_MODE, level, 0))
 
     def run_to_edge(self, target):
         """Run the stream so that the next sample is accepted exactly at edge `target`."""
@@ -497,8 +573,124 @@ def case_reset_core():
     case.at(quiet + 4095 + 300)
     case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
     case.run_to(quiet + 8191 + 2600)
+
+    starts_meet_core_reset(case, quiet + 8191 + 2600)
     case.end()
     return case
+
+
+PLAN_FIELDS = STATUS_PLAN_BUSY | STATUS_PLAN_DONE | STATUS_PLAN_REFUSED | STATUS_COMMIT_PENDING
+BIST_FIELDS = STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_BIST_REFUSED
+
+
+# A core reset must come within a period of the commit before it, because the memory
+# schedule gives no block length after a commit that a reset follows
+HOLD_AFTER_COMMIT = 150
+
+
+def next_block_end(case):
+    """Sample number of the next block end, from a folding model or right after a core reset."""
+    model = case.model
+    if not model.folding and model.phase != 0:
+        raise ModelError("%s: no block in progress at sample %d" % (case.name, case.samples))
+    period = model.period if model.folding else 0
+    return case.samples + (model.block_periods - 1 - period) * BINS + BINS - 1 - model.phase
+
+
+def held_section(case, mark_id, count):
+    """Hold the stream at sample `count` for the actions that follow."""
+    case.run_to(count)
+    case.sync(mark_id, gap=0)
+    case.at(count)
+    case.stall_ignore(True)
+
+
+def release_section(case, mark_id):
+    case.mark(mark_id)
+    case.at(case.samples + 1)
+    case.stall_ignore(False)
+
+
+def plan_run(case):
+    """A planner run to PLAN_DONE, then a start refused while its commit is pending."""
+    case.write(ADDR_CTRL, CTRL_PLAN_START)
+    case.poll(ADDR_STATUS, STATUS_PLAN_DONE, STATUS_PLAN_DONE, PLAN_CYCLES)
+    case.model.plan_complete()
+    case.write(ADDR_CTRL, CTRL_PLAN_START)
+    case.read(ADDR_STATUS, PLAN_FIELDS)
+
+
+def starts_meet_core_reset(case, start):
+    """PLAN_START and BIST_START in CTRL writes whose ready rises before, at and after the
+    edge R at which a core reset takes effect (row MR-3 of the Design review).
+
+    The stream is held around each reset. Each PLAN_START placement finds PLAN_DONE and
+    PLAN_REFUSED set, from a short planner run whose commit the block end before it served.
+    The BIST placements follow with the loop disabled.
+    """
+    # Planner run, committed at the next block end
+    held_section(case, 3, start)
+    for index, code in enumerate(SHORT_PLAN):
+        case.write(ADDR_CARRIER + 4 * index, VALID | code)
+    plan_run(case)
+    release_section(case, 3)
+
+    # Ready well before R: the planner starts, and the reset stops it
+    held_section(case, 4, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    case.read(ADDR_STATUS, PLAN_FIELDS)
+    case.start_meets_core_reset(CTRL_PLAN_START, "before")
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    plan_run(case)
+    release_section(case, 4)
+
+    # Ready at R: the register domain takes the start, the core never sees it
+    held_section(case, 5, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    case.read(ADDR_STATUS, PLAN_FIELDS)
+    case.start_meets_core_reset(CTRL_PLAN_START, "at")
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.wait_cycles(2000)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    plan_run(case)
+    release_section(case, 5)
+
+    # Ready after R: held off, then a whole run whose list the forced commit loads, and an
+    # update with it
+    held_section(case, 6, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    case.read(ADDR_STATUS, PLAN_FIELDS)
+    case.write(ADDR_CARRIER + 4 * len(SHORT_PLAN), VALID | SHORT_PLAN_ADDED)
+    case.start_meets_core_reset(CTRL_PLAN_START, "after")
+    case.poll(ADDR_STATUS, STATUS_PLAN_DONE, STATUS_PLAN_DONE, PLAN_CYCLES)
+    case.model.plan_complete()
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    check_plan(case, plan_codes(SHORT_PLAN + [SHORT_PLAN_ADDED])[0])
+    release_section(case, 6)
+    forced = next_block_end(case)
+    case.at(forced + 300)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | PLAN_FIELDS)
+    case.at(forced + BINS * 16 + 2600)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | PLAN_FIELDS)
+
+    # Loop disabled for BIST, after a start refused while it is enabled
+    case.write(ADDR_CTRL, CTRL_BIST_START)
+    case.read(ADDR_STATUS, STATUS_LOOP_ENABLED | BIST_FIELDS)
+    case.write(ADDR_CONFIG, config_word(0, 16, 0, 20))
+    case.write(ADDR_CTRL, CTRL_COMMIT)
+    held_section(case, 7, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    case.read(ADDR_STATUS, STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING | BIST_FIELDS)
+
+    # BIST: cut before R, run after R, then lost at R with BIST_DONE set before it
+    case.start_meets_core_reset(CTRL_BIST_START, "before")
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.start_meets_core_reset(CTRL_BIST_START, "after")
+    case.poll(ADDR_STATUS, STATUS_BIST_DONE, STATUS_BIST_DONE, BIST_CYCLES)
+    case.model.bist_complete()
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.start_meets_core_reset(CTRL_BIST_START, "at")
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.wait_cycles(2000)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    release_section(case, 7)
+    case.run_to(next_block_end(case) + 600)
 
 
 def case_reset_reg():
@@ -542,8 +734,46 @@ def case_reset_reg():
     case.read(ADDR_CTRL)
     case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
     case.run_to(20479 + 2600)
+
+    resets_in_test_mode(case, bins)
     case.end()
     return case
+
+
+def resets_in_test_mode(case, bins):
+    """Both resets with test_mode high, where the pins drive the internal resets directly.
+
+    test_mode rises in traffic with both pins steady, which changes nothing at the ports.
+    With the stream held, a core reset and a register-domain reset then act from the edge
+    after which their pin falls and end at the edge after which it rises. The list and the
+    settings are written again for the forced commit, and test_mode falls in traffic.
+    """
+    case.at(case.samples)
+    case.test_mode(1)
+
+    # Core reset, with a STATUS read that it holds off
+    held_section(case, 2, next_block_end(case) + 2600)
+    case.wait_cycles(8)
+    case.core_reset_in_test_mode(20)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+
+    # Register-domain reset after a nonzero read and an SLVERR write
+    case.read(ADDR_CONFIG)
+    case.write(0x300, 0x12345678)
+    case.register_reset(16)
+    case.read(ADDR_CONFIG)
+    case.read(ADDR_LINE)
+    write_lines(case, bins[:6])
+    case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
+    release_section(case, 2)
+
+    # Forced commit and an update after test_mode falls
+    case.at(case.samples + 300)
+    case.test_mode(0)
+    forced = next_block_end(case)
+    case.at(forced + 300)
+    case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING)
+    case.run_to(forced + BINS * 16 + 2600)
 
 
 def case_config_midpass():
