@@ -7,7 +7,7 @@ CHECK_STAGE ?= place
 CHECK_NETLIST := $(CHECKS_DIR)/$(CHECK_STAGE).v
 CHAINS_REPORT := $(BUILD_DIR)/scan/chains.rpt
 
-.PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails
+.PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails xcheck-test-mode xcheck-test-mode-fails
 
 # Netlist of the checked stage, with scan flops and chains
 $(CHECK_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(call inputs,netlist_$(CHECK_STAGE),scripts/write_netlist.tcl)
@@ -56,3 +56,20 @@ xcheck-fails: $(RTL_FILES) scripts/xcheck.f tb/xcheck/xcheck_tb.sv
 	! cmp -s rtl/oshun_regs.sv $(CHECKS_DIR)/bvalid_unreset/oshun_regs.sv
 	! $(call simulate,xcheck_tb,scripts/xcheck.f,$(CHECKS_DIR)/bvalid_unreset.log,$(filter-out rtl/oshun_regs.sv,$(RTL_FILES)) $(CHECKS_DIR)/bvalid_unreset/oshun_regs.sv)
 	grep '^XCHECK FAIL' $(CHECKS_DIR)/bvalid_unreset.log
+
+# The same with test_mode high, where the reset pins drive the internal resets
+# and the outputs must be known from the fall of the pins on
+xcheck-test-mode: $(RTL_FILES) scripts/xcheck.f tb/xcheck/xcheck_tb.sv
+	mkdir -p $(CHECKS_DIR)
+	$(call simulate,xcheck_tb,scripts/xcheck.f,$(CHECKS_DIR)/xcheck_test_mode.log,$(RTL_FILES) +test_mode) || (tail -20 $(CHECKS_DIR)/xcheck_test_mode.log; exit 1)
+	grep '^XCHECK\|cycles from the fall' $(CHECKS_DIR)/xcheck_test_mode.log
+	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck_test_mode.log
+
+# It must fail on a reset synchronizer that ignores test_mode, whose outputs
+# stay unknown until two clock edges have sampled the pins.
+xcheck-test-mode-fails: $(RTL_FILES) scripts/xcheck.f tb/xcheck/xcheck_tb.sv
+	mkdir -p $(CHECKS_DIR)/bypass_ignored
+	sed 's/assign rst_sync_n = test_mode ? rst_n : stage2;/assign rst_sync_n = stage2;/' rtl/oshun_reset_sync.sv > $(CHECKS_DIR)/bypass_ignored/oshun_reset_sync.sv
+	! cmp -s rtl/oshun_reset_sync.sv $(CHECKS_DIR)/bypass_ignored/oshun_reset_sync.sv
+	! $(call simulate,xcheck_tb,scripts/xcheck.f,$(CHECKS_DIR)/bypass_ignored.log,$(filter-out rtl/oshun_reset_sync.sv,$(RTL_FILES)) $(CHECKS_DIR)/bypass_ignored/oshun_reset_sync.sv +test_mode)
+	grep '^XCHECK FAIL' $(CHECKS_DIR)/bypass_ignored.log

@@ -46,6 +46,8 @@ step scan-shift make scan-shift
 step scan-shift-fails make scan-shift-fails
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-fails
+step reset-xcheck-test-mode make xcheck-test-mode
+step reset-xcheck-test-mode-fails make xcheck-test-mode-fails
 
 # The compact derivative: the patched RTL in its own outline, through global
 # placement and its checks
