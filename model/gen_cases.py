@@ -597,12 +597,17 @@ def next_block_end(case):
     return case.samples + (model.block_periods - 1 - period) * BINS + BINS - 1 - model.phase
 
 
-def held_section(case, mark_id, count):
-    """Hold the stream at sample `count` for the actions that follow."""
+def held_section(case, count):
+    """Hold the stream at sample `count` for the actions that follow, until a MARK with a
+    number that the case has not used."""
+    used = [mark_id for op, mark_id, _ in case.stream if op == OP_SYNC]
+    used += [int(text[2:8], 16) for text in case.control if int(text[:2], 16) == OP_MARK]
+    mark_id = max(used, default=0) + 1
     case.run_to(count)
     case.sync(mark_id, gap=0)
     case.at(count)
     case.stall_ignore(True)
+    return mark_id
 
 
 def release_section(case, mark_id):
@@ -629,33 +634,33 @@ def starts_meet_core_reset(case, start):
     The BIST placements follow with the loop disabled.
     """
     # Planner run, committed at the next block end
-    held_section(case, 3, start)
+    mark_id = held_section(case, start)
     for index, code in enumerate(SHORT_PLAN):
         case.write(ADDR_CARRIER + 4 * index, VALID | code)
     plan_run(case)
-    release_section(case, 3)
+    release_section(case, mark_id)
 
     # Ready well before R: the planner starts, and the reset stops it
-    held_section(case, 4, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    mark_id = held_section(case, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
     case.read(ADDR_STATUS, PLAN_FIELDS)
     case.start_meets_core_reset(CTRL_PLAN_START, "before")
     case.read(ADDR_STATUS, 0xFFFFFFFF)
     plan_run(case)
-    release_section(case, 4)
+    release_section(case, mark_id)
 
     # Ready at R: the register domain takes the start, the core never sees it
-    held_section(case, 5, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    mark_id = held_section(case, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
     case.read(ADDR_STATUS, PLAN_FIELDS)
     case.start_meets_core_reset(CTRL_PLAN_START, "at")
     case.read(ADDR_STATUS, 0xFFFFFFFF)
     case.wait_cycles(2000)
     case.read(ADDR_STATUS, 0xFFFFFFFF)
     plan_run(case)
-    release_section(case, 5)
+    release_section(case, mark_id)
 
     # Ready after R: held off, then a whole run whose list the forced commit loads, and an
     # update with it
-    held_section(case, 6, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    mark_id = held_section(case, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
     case.read(ADDR_STATUS, PLAN_FIELDS)
     case.write(ADDR_CARRIER + 4 * len(SHORT_PLAN), VALID | SHORT_PLAN_ADDED)
     case.start_meets_core_reset(CTRL_PLAN_START, "after")
@@ -663,7 +668,7 @@ def starts_meet_core_reset(case, start):
     case.model.plan_complete()
     case.read(ADDR_STATUS, 0xFFFFFFFF)
     check_plan(case, plan_codes(SHORT_PLAN + [SHORT_PLAN_ADDED])[0])
-    release_section(case, 6)
+    release_section(case, mark_id)
     forced = next_block_end(case)
     case.at(forced + 300)
     case.read(ADDR_STATUS, STATUS_UPDATE_COUNT | STATUS_LOOP_ENABLED | PLAN_FIELDS)
@@ -675,7 +680,7 @@ def starts_meet_core_reset(case, start):
     case.read(ADDR_STATUS, STATUS_LOOP_ENABLED | BIST_FIELDS)
     case.write(ADDR_CONFIG, config_word(0, 16, 0, 20))
     case.write(ADDR_CTRL, CTRL_COMMIT)
-    held_section(case, 7, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
+    mark_id = held_section(case, next_block_end(case) + 1 + HOLD_AFTER_COMMIT)
     case.read(ADDR_STATUS, STATUS_LOOP_ENABLED | STATUS_COMMIT_PENDING | BIST_FIELDS)
 
     # BIST: cut before R, run after R, then lost at R with BIST_DONE set before it
@@ -689,7 +694,7 @@ def starts_meet_core_reset(case, start):
     case.read(ADDR_STATUS, 0xFFFFFFFF)
     case.wait_cycles(2000)
     case.read(ADDR_STATUS, 0xFFFFFFFF)
-    release_section(case, 7)
+    release_section(case, mark_id)
     case.run_to(next_block_end(case) + 600)
 
 
@@ -752,7 +757,7 @@ def resets_in_test_mode(case, bins):
     case.test_mode(1)
 
     # Core reset, with a STATUS read that it holds off
-    held_section(case, 2, next_block_end(case) + 2600)
+    mark_id = held_section(case, next_block_end(case) + 2600)
     case.wait_cycles(8)
     case.core_reset_in_test_mode(20)
     case.read(ADDR_STATUS, 0xFFFFFFFF)
@@ -765,7 +770,7 @@ def resets_in_test_mode(case, bins):
     case.read(ADDR_LINE)
     write_lines(case, bins[:6])
     case.write(ADDR_CONFIG, config_word(1, 16, 0, 20))
-    release_section(case, 2)
+    release_section(case, mark_id)
 
     # Forced commit and an update after test_mode falls
     case.at(case.samples + 300)
