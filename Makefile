@@ -216,7 +216,7 @@ ci:
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
 	set -o pipefail; signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) | tee $(BUILD_DIR)/signoff.log
-	$(MAKE) check-floorplan equiv scan-shift xcheck integration-check CHECK_STAGE=final
+	$(MAKE) check-floorplan equiv scan-shift xcheck xcheck-test-mode integration-check CHECK_STAGE=final
 	grep -q '^both .*(met).*(met)$$' $(BUILD_DIR)/final/clock.rpt || (cat $(BUILD_DIR)/final/clock.rpt; exit 1)
 	$(MAKE) eco-signoff
 	$(MAKE) compact-signoff

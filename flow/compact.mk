@@ -22,8 +22,8 @@ compact-power-sources: $(ECO_SRC)/patched
 	  cat $(COMPACT_DIR)/power/sources.toml) > $(COMPACT_POWER_SOURCES)
 
 # Sign-off of the derivative and its own checks: floorplan and scan targets,
-# equivalence, scan shift, four-state reset check, the integration check on
-# its committed views, and the clock targets
+# equivalence, scan shift, four-state reset check with test_mode low and high,
+# the integration check on its committed views, and the clock targets
 compact-signoff: $(ECO_SRC)/patched
 	$(COMPACT_MAKE) gds power views
 	cmp -s <(tail -n +3 $(COMPACT_POWER_SOURCES)) $(COMPACT_DIR)/power/sources.toml \
@@ -32,5 +32,5 @@ compact-signoff: $(ECO_SRC)/patched
 	$(MAKE) compact-checks
 
 compact-checks: $(ECO_SRC)/patched
-	$(COMPACT_MAKE) check-floorplan equiv scan-shift xcheck integration-check CHECK_STAGE=final
+	$(COMPACT_MAKE) check-floorplan equiv scan-shift xcheck xcheck-test-mode integration-check CHECK_STAGE=final
 	grep -q '^both .*(met).*(met)$$' $(COMPACT_DIR)/final/clock.rpt || (cat $(COMPACT_DIR)/final/clock.rpt; exit 1)

@@ -58,7 +58,7 @@ ECO_SCRIPTS := flow/eco_settings.tcl $(LAYOUT_SCRIPTS) tools/tools.mk
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_NETLIST := $(ECO_CHECKS_DIR)/final.v
 
-.PHONY: eco-patch eco-edit eco-route eco-final eco-gds eco-views eco-power eco-scan-shift eco-xcheck \
+.PHONY: eco-patch eco-edit eco-route eco-final eco-gds eco-views eco-power eco-scan-shift eco-xcheck eco-xcheck-test-mode \
   eco-check-floorplan eco-early eco-signoff eco-pictures eco-views-compare eco-checks
 
 eco-patch: $(ECO_PATCH)
@@ -168,6 +168,12 @@ eco-xcheck: $(ECO_SRC)/patched scripts/xcheck.f tb/xcheck/xcheck_tb.sv
 	grep '^XCHECK\|cycles after reset' $(ECO_CHECKS_DIR)/xcheck.log
 	grep -q '^XCHECK PASS' $(ECO_CHECKS_DIR)/xcheck.log
 
+eco-xcheck-test-mode: $(ECO_SRC)/patched scripts/xcheck.f tb/xcheck/xcheck_tb.sv
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(call simulate,xcheck_tb,scripts/xcheck.f,$(ECO_CHECKS_DIR)/xcheck_test_mode.log,$(ECO_RTL_FILES) +test_mode) || (tail -20 $(ECO_CHECKS_DIR)/xcheck_test_mode.log; exit 1)
+	grep '^XCHECK\|cycles from the fall' $(ECO_CHECKS_DIR)/xcheck_test_mode.log
+	grep -q '^XCHECK PASS' $(ECO_CHECKS_DIR)/xcheck_test_mode.log
+
 eco-check-floorplan: $(ECO_FINAL)
 	mkdir -p $(ECO_CHECKS_DIR)
 	DEF=$(ECO_DIR)/final/$(DESIGN).def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
@@ -184,10 +190,10 @@ eco-signoff: $(ECO_GDS) $(ECO_DIR)/power/sources.toml eco-views
 	$(MAKE) eco-checks
 
 # Own checks of the ECO level: its frozen exceptions as committed, floorplan
-# and scan targets, scan shift, four-state reset check, the integration
+# and scan targets, scan shift, four-state reset check with test_mode low and high, the integration
 # check on the committed views, and the clock targets
 eco-checks: $(ECO_EDIT)
 	cmp signoff/oshun_cpd_eco1_frozen.toml $(ECO_DIR)/edit/frozen_except.toml \
 	  || (echo "signoff/oshun_cpd_eco1_frozen.toml differs from what the edit stage wrote"; exit 1)
-	$(MAKE) eco-check-floorplan eco-scan-shift eco-xcheck integration-check
+	$(MAKE) eco-check-floorplan eco-scan-shift eco-xcheck eco-xcheck-test-mode integration-check
 	grep -q '^both .*(met).*(met)$$' $(ECO_DIR)/final/clock.rpt || (cat $(ECO_DIR)/final/clock.rpt; exit 1)

@@ -7,7 +7,8 @@ CHECK_STAGE ?= place
 CHECK_NETLIST := $(CHECKS_DIR)/$(CHECK_STAGE).v
 CHAINS_REPORT := $(BUILD_DIR)/scan/chains.rpt
 
-.PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails xcheck-test-mode xcheck-test-mode-fails
+.PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails xcheck-test-mode xcheck-test-mode-fails \
+  bench-macro-fault bench-macro-fault-fails
 
 # Netlist of the checked stage, with scan flops and chains
 $(CHECK_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(call inputs,netlist_$(CHECK_STAGE),scripts/write_netlist.tcl)
@@ -73,3 +74,20 @@ xcheck-test-mode-fails: $(RTL_FILES) scripts/xcheck.f tb/xcheck/xcheck_tb.sv
 	! cmp -s rtl/oshun_reset_sync.sv $(CHECKS_DIR)/bypass_ignored/oshun_reset_sync.sv
 	! $(call simulate,xcheck_tb,scripts/xcheck.f,$(CHECKS_DIR)/bypass_ignored.log,$(filter-out rtl/oshun_reset_sync.sv,$(RTL_FILES)) $(CHECKS_DIR)/bypass_ignored/oshun_reset_sync.sv +test_mode)
 	grep '^XCHECK FAIL' $(CHECKS_DIR)/bypass_ignored.log
+
+# A stuck-at cell in fold bank 0's simulation model must make memory BIST
+# report that bank alone, which fails the bist run on its STATUS read. The run
+# reuses the bench that the sign-off command built for BENCH_RUN.
+BENCH_RUN ?= $(BUILD_DIR)/ci/function/bench/run.test=bist.log.cmd
+
+bench-macro-fault:
+	mkdir -p $(CHECKS_DIR)
+	scripts/bench_fault.sh $(BENCH_RUN) sa0,fold0,17,45 0x1 $(CHECKS_DIR)/macro_fault.log
+
+# The script must fail when the bank it expects is not the one that BIST flags
+bench-macro-fault-fails:
+	mkdir -p $(CHECKS_DIR)
+	! scripts/bench_fault.sh $(BENCH_RUN) sa1,synthesis1,40,20 0x1 $(CHECKS_DIR)/macro_fault_wrong_bank.log \
+	  > $(CHECKS_DIR)/macro_fault_wrong_bank.out
+	cat $(CHECKS_DIR)/macro_fault_wrong_bank.out
+	grep -q '^bench fault: BIST_FAIL reads 8, expected 1' $(CHECKS_DIR)/macro_fault_wrong_bank.out

@@ -29,6 +29,10 @@ step cases-current python3 model/gen_cases.py --check
 # Sign-off function checks on the RTL and bench
 step signoff-function signoff run signoff/oshun_cpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
+# A fault inside a macro, which memory BIST must report for that macro alone
+step bench-macro-fault make bench-macro-fault
+step bench-macro-fault-fails make bench-macro-fault-fails
+
 # The ECO level: the patched copy of RTL, bench, model and cases, its
 # sign-off function checks and its constraints on the resynthesized netlist
 step eco-sources make eco-src
