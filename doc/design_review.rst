@@ -11,7 +11,9 @@ Rows MR-1 and MR-2 record where the memory access rules, written into the
 specification for release 1.3 with the RTL frozen, state something other than
 what the plan asked for, and MR-3 a fault found in the RTL while the cases of
 ER-3 were written. Rows CR-1 to CR-5 come from the review of the compact
-derivative's plan. The status names the result of the covering run.
+derivative's plan. Rows BR-1 to BR-4 record behaviour that the specification
+left unstated until the cases of release 2.1 were written against it. The
+status names the result of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +289,12 @@ derivative's plan. The status names the result of the covering run.
      - No change, because the RTL is frozen. The interface's row for a
        register access during a core reset gives the outcome, and the host
        must start again after a core reset.
-     - not covered by a run
-     - untested
+     - the reset_core run, with a CTRL write whose ready rises 40 edges
+       before R, at R and after R (held off) for PLAN_START and for
+       BIST_START, on the RTL and both netlists at each level
+     - passed: the starts before and at R are lost as stated, PLAN_DONE
+       reads 0 after them, and the held-off starts run to PLAN_DONE and
+       BIST_DONE with the residual bit-exact
    * - CR-1
      - The requirements fix the outline at 46% starting utilization, and the
        derivative's plan kept the same limits with an outline at about 60%.
@@ -370,3 +376,49 @@ derivative's plan. The status names the result of the covering run.
      - passed in the record run of release 2.0: 179 of 179 pins on the
        derivative's plan, the port budgets met at both corners, and the
        integration check with two compact copies
+   * - BR-1
+     - The BIST's fault model was not stated. The plan named the sequence but
+       no fault class, so a fault placed into a macro had no outcome to be
+       checked against, and a reading of the word-oriented March C- alone
+       would expect coupling between two bits of one word to escape, which
+       the intra-word backgrounds detect.
+     - low
+     - The specification's section Faults the test detects lists the classes
+       detected and not detected, and how a failure is reported per macro.
+     - the bist run's fault sweep, one fault per BIST run in each macro, and
+       the planted fault macro_stuck_at at the compact level
+     - passed: 13 faulty BIST runs, where 12 set the faulty macro's bit alone
+       and the deceptive read-destructive fault escapes, as stated
+   * - BR-2
+     - What STATUS reads after a core reset cuts a BIST run, and whether the
+       next run starts from its first operation, was not stated.
+     - low
+     - The section A core reset during BIST and the interface's row of the
+       same name state the outcome as the design behaves.
+     - the bist run's five cut runs and the fault-free run after them
+     - passed: STATUS reads 0 after each cut, from the drain to the last
+       element, and the next run passes on all four macros
+   * - BR-3
+     - What a reset does with test_mode high, and when test_mode may change,
+       was not stated. A change of test_mode within two edges of a reset pin
+       change moves the internal reset by up to two edges.
+     - low
+     - The section Clocks, resets and modes and the interface's section
+       Resets state the bypass and the rule that test_mode changes only
+       while both reset pins have held one level for two edges.
+     - the reset_reg run's test_mode part, and the four-state reset check
+       with test_mode high
+     - passed: the resets take effect and end with the pins, test_mode
+       changes in traffic are seen at no port, and the four-state check
+       with test_mode high finds no unknown control output
+   * - BR-4
+     - The data that a functional write carries into a macro was given only
+       as a width, so a check at the pins could not compare it, and only the
+       residual showed a wrong write, many samples later.
+     - low
+     - The fold and comb words are {Q, I}, and rule M9 of the memory access
+       rules gives the value of every functional write.
+     - rule M9 at the four macros' pins in every bench run, and the faulty
+       copy write_data_bit
+     - passed: every functional write equals the model's word, and the
+       faulty copy fails M9 at its first wrong write
