@@ -102,12 +102,14 @@ says = "FAIL outline/die"
 
 # A cell of fold bank 0 stuck at 0 in the macro model must fail the memory
 # BIST of the bist run, which reads BIST_FAIL with that macro's bit set. The
-# fault edits the bench, so the patched copy of the sources is made again.
+# fault edits the bench, so the patched copy of the sources is made again, and
+# the patched cases are named as needed, as at the ECO level.
 [[fault]]
 name = "macro_stuck_at"
 patch = "tests/faults/macro_stuck_at.patch"
 build = "make eco-src"
 fails = "bench"
+needs = ["build/eco/src/tests/cases/*"]
 
 # Committed hand-off views of the derivative, equal to the ones built
 [[rebuilt]]

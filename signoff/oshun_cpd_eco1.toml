@@ -144,8 +144,12 @@ committed = "views/oshun_cpd_pins.rst"
 built = "build/eco/views/oshun_cpd_pins.rst"
 
 # A clear that wins over a clipped beat in the same core cycle must fail the
-# bench. The fault edits the RTL patch, so the patched copy is made again.
+# bench. The fault edits the RTL patch, so the patched copy is made again. The
+# patched cases are named as needed, because the sign-off's copy of a large
+# project leaves out built files of over 1 MB, and the fault-free bench of the
+# copy would then fail on the longest cases.
 [[fault]]
 patch = "tests/faults/eco1_clear_wins.patch"
 build = "make eco-src"
 fails = "bench"
+needs = ["build/eco/src/tests/cases/*"]
