@@ -465,6 +465,13 @@ scan_en high and test_mode high, which hands the resets to the raw pins. The
 scan ports have a quarter of the 40 ns shift period outside. In functional
 use scan_en and test_mode must be low.
 
+With test_mode high a reset takes effect as its pin falls and ends as it
+rises, with no synchronizer, so the test program can reset the macro
+directly, for example before capture. The chip's test controller must change
+test_mode only while rst_n and reg_rst_n have held one level for at least two
+cycles of their own clocks. A change within that window moves the internal
+reset of a domain by up to two edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
