@@ -173,3 +173,13 @@ a figure that the run did not produce.
      - 0
      - 0
      - 850,235
+   * - r15_bench_edges
+     - a732cbf
+     - whole sign-off of all three levels and release runs of each, with the
+       bench of release 2.1; layouts unchanged
+     - +0.838 (compact), +0.703 (ECO)
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 850,235 (compact)
