@@ -201,6 +201,7 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/compact.mk
+include flow/eco2.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
