@@ -88,7 +88,7 @@ $(PDN): $(SCAN) $(call inputs,pdn,flow/pdn.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/pdn.tcl,$(@D)/pdn.log) || (tail -20 $(@D)/pdn.log; exit 1)
 
-$(PLACE): $(PDN) $(call inputs,place,flow/place.tcl flow/fanout_tree.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
+$(PLACE): $(PDN) $(call inputs,place,flow/place.tcl flow/fanout_tree.tcl flow/spares.tcl $(LAYOUT_SCRIPTS) tools/tools.mk)
 	mkdir -p $(@D)
 	$(call layout,flow/place.tcl,$(@D)/place.log) || (tail -20 $(@D)/place.log; exit 1)
 	@cat $(@D)/timing.rpt

@@ -5,7 +5,7 @@
 COMPACT_DIR := $(BUILD_DIR)/compact
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   LEVEL_SETTINGS=flow/compact_settings.tcl PIN_PLAN=flow/compact_pin_plan.txt PIN_PLAN_LEVEL=compact \
-  SIGNOFF_CONFIG=signoff/oshun_cpd_compact.toml COMMITTED_VIEWS=views/compact
+  SIGNOFF_CONFIG=signoff/oshun_cpd_compact.toml COMMITTED_VIEWS=views/compact CHAINS_REPORT=$(COMPACT_DIR)/place/chains.rpt
 COMPACT_POWER_SOURCES := signoff/compact_power_sources.toml
 
 .PHONY: compact-power-sources compact-signoff compact-checks

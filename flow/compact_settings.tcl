@@ -17,3 +17,15 @@ set limits_file signoff/oshun_cpd_compact.limits.toml
 
 # Placement
 set place_density 0.68
+
+# Spare cells (revision B)
+# About 1% of the placed cells, in groups of 14 or 15 on a grid, finer over
+# the southwest group. The box east of the southwest group is the global
+# route's hot spot of release 2.0 (first-pass overflow at x = 302 to 504 um,
+# y = 302 to 504 um). It gets no group, since every group adds ties and pins
+# to its crowded vertical tracks.
+set spare_pitch 210.0
+set spare_southwest_pitch 180.0
+set spare_group_width 30.0
+set spare_macro_clearance 15.0
+set spare_keepouts {southwest_hot_spot {300.0 300.0 510.0 510.0}}

@@ -19,6 +19,11 @@ global_connect
 
 global_placement -timing_driven -density $place_density
 
+# Spare cells, at the levels that have them
+if {[info exists spare_pitch]} {
+  source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 # buffer_ports leaves out the inputs under case analysis, and sign-off wants

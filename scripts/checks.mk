@@ -5,7 +5,7 @@ include tools/checks.mk
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_STAGE ?= place
 CHECK_NETLIST := $(CHECKS_DIR)/$(CHECK_STAGE).v
-CHAINS_REPORT := $(BUILD_DIR)/scan/chains.rpt
+CHAINS_REPORT ?= $(BUILD_DIR)/scan/chains.rpt
 
 .PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails xcheck-test-mode xcheck-test-mode-fails \
   bench-macro-fault bench-macro-fault-fails
