@@ -31,3 +31,41 @@ $(ECO2_SYNTH): $(ECO2_DIR)/rtl.sha $(call inputs,eco2_synth,$(SDC_FILE) tools/sy
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) RTL_FILES="$(ECO2_RTL_FILES)" $(call synthesize,$(@D)/synth.log) || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
+
+# Metal-only ECO on revision B's routed database: the edit, the route of the
+# changed nets alone with the rest held, and the frozen flow's final stage
+ECO2_SETTINGS := flow/compact_settings.tcl
+ECO2_SCRIPTS := flow/settings.tcl $(ECO2_SETTINGS) flow/design.tcl flow/eco2_settings.tcl $(SDC_FILE) $(LAYOUT_HOOK) tools/tools.mk
+ECO2_START := $(COMPACT_DIR)/final/$(DESIGN).odb
+ECO2_EDIT := $(ECO2_DIR)/edit/$(DESIGN).odb
+ECO2_ROUTE := $(ECO2_DIR)/route/$(DESIGN).odb
+ECO2_FINAL := $(ECO2_DIR)/final/$(DESIGN).odb
+eco2_layout = BUILD_DIR=$(ECO2_DIR) LEVEL_SETTINGS=$(ECO2_SETTINGS) $(call layout,$(1),$(2))
+
+.PHONY: eco2-edit eco2-route eco2-final
+
+eco2-edit: $(ECO2_EDIT)
+eco2-route: $(ECO2_ROUTE)
+eco2-final: $(ECO2_FINAL)
+
+$(ECO2_START): $(ECO_SRC)/patched
+	$(COMPACT_MAKE) final
+
+$(ECO2_EDIT): $(ECO2_START) $(call inputs,eco2_edit,flow/eco2_edit.tcl flow/fanout_tree.tcl $(ECO2_SCRIPTS))
+	mkdir -p $(@D)
+	ECO_START=$(ECO2_START) $(call eco2_layout,flow/eco2_edit.tcl,$(@D)/edit.log) || (tail -20 $(@D)/edit.log; exit 1)
+	@grep -h '^eco2:' $(@D)/edit.log
+	@cat $(@D)/spares_used.rpt $(@D)/timing.rpt
+
+$(ECO2_ROUTE): $(ECO2_EDIT) $(call inputs,eco2_route,flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_load.tcl $(ECO2_SCRIPTS))
+	mkdir -p $(@D)
+	$(call eco2_layout,flow/eco2_route.tcl,$(@D)/scratch.log) || (tail -20 $(@D)/scratch.log; exit 1)
+	@grep -h '^eco2 route:\|Number of violations' $(@D)/scratch.log | tail -2
+	python3 flow/eco2_splice.py $(ECO2_DIR)/edit/$(DESIGN).def $(@D)/scratch.def $(ECO2_DIR)/edit/changed_nets.txt \
+	  $(@D)/$(DESIGN).spliced.def
+	$(call eco2_layout,flow/eco2_load.tcl,$(@D)/load.log) || (tail -20 $(@D)/load.log; exit 1)
+
+$(ECO2_FINAL): $(ECO2_ROUTE) $(call inputs,eco2_final,flow/final.tcl $(ECO2_SCRIPTS))
+	mkdir -p $(@D)
+	$(call eco2_layout,flow/final.tcl,$(@D)/final.log) || (tail -20 $(@D)/final.log; exit 1)
+	@cat $(@D)/timing.rpt $(@D)/clock.rpt

@@ -1,5 +1,7 @@
-# oshun-cpd release 2.0: the compact derivative, the release 1.2 design in a
-# smaller outline, built from the patched RTL through the frozen flow
+# oshun-cpd revision B of the compact derivative (release 2.2): the release
+# 1.2 design in a smaller outline with spare cells, built from the patched RTL
+# through the frozen flow. Its hand-off views are those of the ECO level on
+# it (signoff/oshun_cpd_compact_eco2.toml), so none is compared here.
 include = ["signoff/oshun_cpd_compact.limits.toml", "signoff/compact_power_sources.toml"]
 design = "eco/design.json"
 patience = 4
@@ -110,20 +112,3 @@ patch = "tests/faults/macro_stuck_at.patch"
 build = "make eco-src"
 fails = "bench"
 needs = ["build/eco/src/tests/cases/*"]
-
-# Committed hand-off views of the derivative, equal to the ones built
-[[rebuilt]]
-committed = "views/compact/oshun_cpd.lef"
-built = "build/compact/views/oshun_cpd.lef"
-
-[[rebuilt]]
-committed = "views/compact/oshun_cpd_*.lib"
-built = "build/compact/views/oshun_cpd_*.lib"
-
-[[rebuilt]]
-committed = "views/compact/oshun_cpd_chip.sdc"
-built = "build/compact/views/oshun_cpd_chip.sdc"
-
-[[rebuilt]]
-committed = "views/compact/oshun_cpd_pins.rst"
-built = "build/compact/views/oshun_cpd_pins.rst"

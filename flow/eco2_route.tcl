@@ -1,0 +1,72 @@
+# ECO 2 route: the changed nets alone, in a scratch copy of the edited
+# layout
+#
+# Every other net is held as special wiring, with its routed shapes copied
+# into special boxes, so the router sees it as fixed metal and neither rips it
+# up nor moves it. The router is also limited to the layers that the ECO may
+# change. The changed nets' wiring is then spliced into the edited layout by
+# flow/eco2_splice.py. The scratch copy is read from the edit stage's DEF,
+# and the stage's database is left as it is.
+source flow/eco2_settings.tcl
+
+foreach file $lef_files {
+  read_lef $file
+}
+read_def $build/edit/$design.def
+set block [ord::get_db_block]
+
+set channel [open $build/edit/changed_nets.txt]
+set changed [split [string trim [read $channel]] "\n"]
+close $channel
+
+# Held nets
+set held 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $changed} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getVia] $x $y NONE
+        }
+      } else {
+        # A special wire needs an even width, so an odd patch grows by one
+        # unit, which only widens the obstacle.
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        if {($x2 - $x1) % 2} {
+          incr x2
+        }
+        if {($y2 - $y1) % 2} {
+          incr y2
+        }
+        odb::dbSBox_create $special [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "eco2 route: $held nets held as special wiring, [llength $changed] to route"
+
+# Route
+lassign [split $eco2_layers -] bottom top
+set_routing_layers -signal $eco2_layers
+global_route -verbose
+detailed_route -output_drc $build/route/scratch_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+file mkdir $build/route
+write_def $build/route/scratch.def

@@ -1,0 +1,7 @@
+# Settings of the metal-only ECO on revision B, over the compact ones
+source flow/design.tcl
+
+# The ECO may change Metal1 to Metal3 and their vias. Metal4, Metal5,
+# TopMetal1 and the vias above Metal3 are held, since the clock trunks run
+# there and their wiring sets the hand-off Liberty's clock arcs.
+set eco2_layers Metal1-Metal3
