@@ -118,11 +118,14 @@ $(FINAL): $(ROUTE) $(call inputs,final,flow/final.tcl $(LAYOUT_SCRIPTS) tools/to
 	$(call layout,flow/final.tcl,$(@D)/final.log) || (tail -20 $(@D)/final.log; exit 1)
 	@cat $(@D)/timing.rpt $(@D)/clock.rpt
 
-# GDS: the routed DEF with the kit's layouts, then density fill
-$(GDS): $(FINAL) $(call inputs,gds,flow/gds.py flow/density_fill.py)
+# GDS: the routed DEF with the kit's layouts, then density fill. A metal-only
+# ECO redraws the fill of FILL_LAYERS alone and takes the rest from
+# FILL_FROM.
+FILL_OPTIONS = $(if $(FILL_LAYERS),-rd layers=$(FILL_LAYERS) -rd fill_from=$(FILL_FROM))
+$(GDS): $(FINAL) $(call inputs,gds,flow/gds.py flow/density_fill.py $(FILL_FROM))
 	klayout -b -r flow/gds.py -rd design=$(@D)/$(DESIGN).def -rd lefs=$(LEF_FILES) -rd layouts=$(CELL_LAYOUTS) \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out=$(@D)/$(DESIGN).unfilled.gds > $(@D)/gds.log 2>&1 || (tail $(@D)/gds.log; exit 1)
-	klayout -b -r flow/density_fill.py -rd source=$(@D)/$(DESIGN).unfilled.gds -rd out=$@ > $(@D)/density_fill.log 2>&1 \
+	klayout -b -r flow/density_fill.py -rd source=$(@D)/$(DESIGN).unfilled.gds -rd out=$@ $(FILL_OPTIONS) > $(@D)/density_fill.log 2>&1 \
 	  || (tail $(@D)/density_fill.log; exit 1)
 	@grep -h '^density' $(@D)/density_fill.log
 

@@ -81,9 +81,29 @@ filler_space = 0.45
 shift = {"Metal1": 1.05, "Metal2": 1.05, "Metal3": 1.05, "Metal4": 1.05, "Metal5": 1.05}
 manufacturing_grid = 0.005
 
+# A metal-only change redraws the fill of the layers that it may change
+# (-rd layers=...) and takes every other layer's fill unchanged from the
+# layout it changes (-rd fill_from=...).
+redrawn = [name for name, *rest in fills]
+if "layers" in globals() and layers:
+    redrawn = layers.split(",")
+    unknown = set(redrawn) - {name for name, *rest in fills}
+    if unknown:
+        raise RuntimeError(f"no fill rule for {sorted(unknown)}")
+    previous = db.Layout()
+    previous.read(fill_from)
+    for name, (number, datatype), *rest in fills:
+        if name in redrawn:
+            continue
+        source_shapes = previous.top_cell().shapes(previous.layer(number, fill_datatype))
+        top.shapes(layout.layer(number, fill_datatype)).insert(source_shapes)
+        print(f"density {name:9s} fill taken from {fill_from} ({source_shapes.size()} shapes)", flush=True)
+
 # Only the shapes near the area that may take fill are read, which keeps the
 # SRAMs' and the cells' own layouts out of the work where they are excluded.
 for name, (number, datatype), keepouts, excluded, pattern, least_width in fills:
+    if name not in redrawn:
+        continue
     free = inside.dup()
     if excluded is not None:
         free -= excluded.sized(units(1.0))

@@ -7,6 +7,7 @@ ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCHES := $(wildcard $(addprefix eco/mr3/,rtl.patch model.patch tb.patch cases.patch))
 ECO2_RTL_FILES = $(subst $(ECO_SRC)/,$(ECO2_SRC)/,$(ECO_RTL_FILES))
 ECO2_SYNTH := $(ECO2_DIR)/synth/$(DESIGN).v
+ECO2_SETTINGS := flow/compact_settings.tcl
 
 .PHONY: eco2-src eco2-synth
 
@@ -21,20 +22,23 @@ $(ECO2_SRC)/patched: $(ECO_SRC)/patched $(call inputs,eco2_src,$(ECO2_PATCHES))
 	for patch in $(ECO2_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO2_DIR)/rtl.sha: $(ECO2_SRC)/patched
-	sha256sum $(ECO2_RTL_FILES) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The stages from the final one on, and synthesis, are the frozen flow's own,
+# run in the ECO's build folder. Its route stage is marked as old there,
+# since the frozen flow's stages ahead of it do not exist in that folder.
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" \
+  LEVEL_SETTINGS=$(ECO2_SETTINGS) PIN_PLAN=flow/compact_pin_plan.txt PIN_PLAN_LEVEL=compact \
+  SIGNOFF_CONFIG=signoff/oshun_cpd_compact_eco2.toml COMMITTED_VIEWS=views/compact \
+  CHAINS_REPORT=$(COMPACT_DIR)/place/chains.rpt FILL_LAYERS=$(ECO2_FILL_LAYERS) FILL_FROM=$(COMPACT_DIR)/final/$(DESIGN).gds \
+  -o $(ECO2_ROUTE) -o $(ECO2_DIR)/scan/$(DESIGN).odb
+ECO2_FILL_LAYERS := Metal1,Metal2,Metal3
 
 # Resynthesis of the fixed RTL with the frozen settings, the reference of the
 # equivalence proof
-$(ECO2_SYNTH): $(ECO2_DIR)/rtl.sha $(call inputs,eco2_synth,$(SDC_FILE) tools/synth.tcl tools/tools.mk)
-	mkdir -p $(@D)
-	SYNTH_DIR=$(@D) RTL_FILES="$(ECO2_RTL_FILES)" $(call synthesize,$(@D)/synth.log) || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
+$(ECO2_SYNTH): $(ECO2_SRC)/patched
+	$(ECO2_MAKE) synth
 
 # Metal-only ECO on revision B's routed database: the edit, the route of the
 # changed nets alone with the rest held, and the frozen flow's final stage
-ECO2_SETTINGS := flow/compact_settings.tcl
 ECO2_SCRIPTS := flow/settings.tcl $(ECO2_SETTINGS) flow/design.tcl flow/eco2_settings.tcl $(SDC_FILE) $(LAYOUT_HOOK) tools/tools.mk
 ECO2_START := $(COMPACT_DIR)/final/$(DESIGN).odb
 ECO2_EDIT := $(ECO2_DIR)/edit/$(DESIGN).odb
@@ -49,7 +53,7 @@ eco2-route: $(ECO2_ROUTE)
 eco2-final: $(ECO2_FINAL)
 
 $(ECO2_START): $(ECO_SRC)/patched
-	$(COMPACT_MAKE) final
+	$(COMPACT_MAKE) final gds
 
 $(ECO2_EDIT): $(ECO2_START) $(call inputs,eco2_edit,flow/eco2_edit.tcl flow/fanout_tree.tcl $(ECO2_SCRIPTS))
 	mkdir -p $(@D)
@@ -65,7 +69,13 @@ $(ECO2_ROUTE): $(ECO2_EDIT) $(call inputs,eco2_route,flow/eco2_route.tcl flow/ec
 	  $(@D)/$(DESIGN).spliced.def
 	$(call eco2_layout,flow/eco2_load.tcl,$(@D)/load.log) || (tail -20 $(@D)/load.log; exit 1)
 
-$(ECO2_FINAL): $(ECO2_ROUTE) $(call inputs,eco2_final,flow/final.tcl $(ECO2_SCRIPTS))
-	mkdir -p $(@D)
-	$(call eco2_layout,flow/final.tcl,$(@D)/final.log) || (tail -20 $(@D)/final.log; exit 1)
-	@cat $(@D)/timing.rpt $(@D)/clock.rpt
+# The route stage is marked as old in the frozen flow's run, so the final
+# database goes first whenever the route changes.
+$(ECO2_FINAL): $(ECO2_ROUTE) $(ECO2_SRC)/patched
+	rm -f $@
+	$(ECO2_MAKE) final
+
+# GDS, views and power of the ECO level through the frozen flow's rules, with
+# the fill of the changed layers alone drawn again
+eco2-gds eco2-views eco2-power: eco2-%: $(ECO2_FINAL) $(ECO2_SRC)/patched
+	$(ECO2_MAKE) $*

@@ -188,7 +188,7 @@ foreach point $points {
   foreach {kind cell pins} $group_cells {
     if {[string match tie_* $kind]} {
       set inst [odb::dbInst_create $block [$db findMaster $cell] ${name}_$kind]
-      set net [odb::dbNet_create $block ${name}_$kind]
+      set net [odb::dbNet_create $block ${name}_[string range $kind 4 end]]
       [$inst findITerm [dict get $tie_outputs $cell]] connect $net
       dict set nets [string range $kind 4 end] $net
       lappend members $inst
