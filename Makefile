@@ -202,6 +202,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/compact.mk
 include flow/eco2.mk
+include flow/masks.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
