@@ -60,6 +60,11 @@ step compact-signoff-early make compact-early
 step compact-floorplan make compact-check-floorplan
 step compact-floorplan-fails make compact-check-floorplan-fails
 
+# Per-layer mask comparison for the metal-only ECO, on a small placement of
+# the kit's cells
+step compare-masks make compare-masks-small
+step compare-masks-fails make compare-masks-fails
+
 # Two copies placed from the committed views alone
 step integration make integration-check
 step integration-fails make integration-check-fails
