@@ -214,9 +214,9 @@ ci:
 
 # Whole sign-off from a clean checkout: the layout to GDS, the views, the
 # sign-off command, and the project's own checks on the routed design, for
-# the frozen 1.1 level, then for the ECO on it (flow/eco.mk), then for the
-# compact derivative (flow/compact.mk). SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# the frozen 1.1 level, then for the ECO on it (flow/eco.mk), then for
+# revision B of the compact derivative (flow/compact.mk) and the metal-only
+# ECO on it (flow/eco2.mk). SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
@@ -225,3 +225,4 @@ signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	grep -q '^both .*(met).*(met)$$' $(BUILD_DIR)/final/clock.rpt || (cat $(BUILD_DIR)/final/clock.rpt; exit 1)
 	$(MAKE) eco-signoff
 	$(MAKE) compact-signoff
+	$(MAKE) eco2-signoff

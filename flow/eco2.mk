@@ -64,7 +64,7 @@ $(ECO2_EDIT): $(ECO2_START) $(call inputs,eco2_edit,flow/eco2_edit.tcl flow/fano
 $(ECO2_ROUTE): $(ECO2_EDIT) $(call inputs,eco2_route,flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_load.tcl $(ECO2_SCRIPTS))
 	mkdir -p $(@D)
 	$(call eco2_layout,flow/eco2_route.tcl,$(@D)/scratch.log) || (tail -20 $(@D)/scratch.log; exit 1)
-	@grep -h '^eco2 route:\|Number of violations' $(@D)/scratch.log | tail -2
+	@grep -h '^eco2 route:' $(@D)/scratch.log
 	python3 flow/eco2_splice.py $(ECO2_DIR)/edit/$(DESIGN).def $(@D)/scratch.def $(ECO2_DIR)/edit/changed_nets.txt \
 	  $(@D)/$(DESIGN).spliced.def
 	$(call eco2_layout,flow/eco2_load.tcl,$(@D)/load.log) || (tail -20 $(@D)/load.log; exit 1)
@@ -79,3 +79,60 @@ $(ECO2_FINAL): $(ECO2_ROUTE) $(ECO2_SRC)/patched
 # the fill of the changed layers alone drawn again
 eco2-gds eco2-views eco2-power: eco2-%: $(ECO2_FINAL) $(ECO2_SRC)/patched
 	$(ECO2_MAKE) $*
+
+# Hand-off views against revision B's: the abstract is listed line by line
+# where it differs, and the clock pins' arcs of each corner's model must be
+# equal, since the ECO holds the clock trees and the layers they run on.
+ECO2_COMPARE_DIR := $(ECO2_DIR)/compare_revision_b
+
+eco2-views-against-revision-b: eco2-views
+	mkdir -p $(ECO2_COMPARE_DIR)
+	$(COMPACT_MAKE) views
+	diff $(COMPACT_DIR)/views/$(DESIGN).lef $(ECO2_DIR)/views/$(DESIGN).lef > $(ECO2_COMPARE_DIR)/lef.diff; \
+	  test $$? -le 1 && echo "abstract: $$(grep -c '^[<>]' $(ECO2_COMPARE_DIR)/lef.diff) lines differ from revision B's"
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/liberty_clock_pins.py $(COMPACT_DIR)/views/$(DESIGN)_$$corner.lib > $(ECO2_COMPARE_DIR)/clock_$$corner.b || exit 1; \
+	  python3 scripts/liberty_clock_pins.py $(ECO2_DIR)/views/$(DESIGN)_$$corner.lib > $(ECO2_COMPARE_DIR)/clock_$$corner.eco2 || exit 1; \
+	  cmp $(ECO2_COMPARE_DIR)/clock_$$corner.b $(ECO2_COMPARE_DIR)/clock_$$corner.eco2 || exit 1; \
+	  echo "clock arcs $$corner: equal to revision B's"; \
+	done
+
+# The comparison must fail on a model whose clock tree path differs by a
+# picosecond.
+eco2-views-against-revision-b-fails: eco2-views
+	mkdir -p $(ECO2_COMPARE_DIR)
+	awk '/min_clock_tree_path/ { shift = 1 } shift && /values\("/ { sub(/values\("0\./, "values(\"9."); shift = 0 } { print }' \
+	  $(ECO2_DIR)/views/$(DESIGN)_slow.lib > $(ECO2_COMPARE_DIR)/shifted_slow.lib
+	! cmp -s $(ECO2_DIR)/views/$(DESIGN)_slow.lib $(ECO2_COMPARE_DIR)/shifted_slow.lib
+	python3 scripts/liberty_clock_pins.py $(ECO2_COMPARE_DIR)/shifted_slow.lib > $(ECO2_COMPARE_DIR)/clock_shifted.eco2
+	! cmp $(ECO2_COMPARE_DIR)/clock_slow.b $(ECO2_COMPARE_DIR)/clock_shifted.eco2
+
+eco2-check-floorplan: $(ECO2_FINAL)
+	mkdir -p $(ECO2_DIR)/checks
+	DEF=$(ECO2_DIR)/final/$(DESIGN).def FLOORPLAN_DEF=$(COMPACT_DIR)/floorplan/$(DESIGN).def LEVEL_SETTINGS=$(ECO2_SETTINGS) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO2_DIR)/checks/check_floorplan.log | grep -E '^(PASS|FAIL|OPEN|INFO)|targets missed'; exit $${PIPESTATUS[0]}
+
+# Sign-off of the ECO level and its own checks: floorplan and scan targets,
+# equivalence with the resynthesised fixed RTL, scan shift, four-state reset
+# check with test_mode low and high, the masks that changed, the views
+# against revision B's, the integration check on the committed views, and the
+# clock targets
+.PHONY: eco2-signoff eco2-checks eco2-views-against-revision-b eco2-views-against-revision-b-fails eco2-check-floorplan
+eco2-signoff: $(ECO2_SRC)/patched $(ECO2_SYNTH)
+	$(MAKE) eco2-gds eco2-power eco2-views
+	cmp -s <(tail -n +3 $(COMPACT_POWER_SOURCES)) $(ECO2_DIR)/power/sources.toml \
+	  || (echo "$(COMPACT_POWER_SOURCES) differs from the ECO level's feed points"; exit 1)
+	set -o pipefail; signoff run signoff/oshun_cpd_compact_eco2.toml -j 8 $(SIGNOFF_ARGS) | tee $(ECO2_DIR)/signoff.log
+	$(MAKE) eco2-checks
+
+eco2-checks: $(ECO2_FINAL) $(ECO2_SYNTH)
+	$(MAKE) eco2-check-floorplan
+	$(ECO2_MAKE) equiv scan-shift xcheck xcheck-test-mode integration-check CHECK_STAGE=final
+	$(MAKE) compare-masks eco2-views-against-revision-b
+	grep -q '^both .*(met).*(met)$$' $(ECO2_DIR)/final/clock.rpt || (cat $(ECO2_DIR)/final/clock.rpt; exit 1)
+
+# Constraints of the ECO level on its resynthesised netlist, for CI
+.PHONY: eco2-early
+eco2-early: $(ECO2_SYNTH)
+	signoff run signoff/oshun_cpd_compact_eco2.toml --early $(ECO2_SYNTH)

@@ -68,5 +68,27 @@ set_routing_layers -signal $eco2_layers
 global_route -verbose
 detailed_route -output_drc $build/route/scratch_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 
+# The router's last check also lists the held nets against the cells' pins,
+# which it reads under the rules of special wiring, so only violations that
+# touch a changed net count. The final stage checks the spliced layout whole.
+set channel [open $build/route/scratch_drc.rpt]
+set violations 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.*)} $source -> name] && $name in $changed} {
+        incr violations
+        puts "eco2 route: $line"
+        break
+      }
+    }
+  }
+}
+close $channel
+puts "eco2 route: $violations violations on the changed nets"
+if {$violations} {
+  error "eco2 route: the changed nets are not routed clean"
+}
+
 file mkdir $build/route
 write_def $build/route/scratch.def

@@ -39,6 +39,12 @@ step eco-sources make eco-src
 step eco-signoff-function signoff run signoff/oshun_cpd_eco1.toml --only lock,design,bench -j 8 --out build/ci/eco_function
 step eco-early make eco-early
 
+# The second ECO level: the fixed RTL, bench and cases on the compact
+# derivative, with its sign-off function checks and constraints
+step eco2-sources make eco2-src
+step eco2-signoff-function signoff run signoff/oshun_cpd_compact_eco2.toml --only lock,design,bench -j 8 --out build/ci/eco2_function
+step eco2-early make eco2-early
+
 # Flow through global placement and its checks
 step flow make ci-flow
 step equivalence make equiv

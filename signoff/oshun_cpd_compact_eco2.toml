@@ -1,0 +1,141 @@
+# oshun-cpd release 2.2: the fix of MR-3 as a metal-only ECO on revision B
+# of the compact derivative
+include = ["signoff/oshun_cpd_compact.limits.toml", "signoff/compact_power_sources.toml"]
+design = "eco/mr3/design.json"
+patience = 4
+
+# The resynthesised fixed RTL is the reference of the equivalence proof.
+[files]
+synth = "build/eco2/synth/oshun_cpd.v"
+def = "build/eco2/final/oshun_cpd.def"
+gds = "build/eco2/final/oshun_cpd.gds"
+
+# The flow platform's copy of this view gives A_DOUT a load limit of 0.064 fF,
+# so the kit's own Liberty is named for every role.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/eco2/src/tb/oshun_tb_memory.sv", "build/eco2/src/tb/oshun_tb_macros.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/eco2/src/tb/oshun_tb_memory.sv", "build/eco2/src/tb/oshun_tb_macros.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oshun_cpd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oshun_cpd.sdc"]
+
+# Ports the specification leaves open: resets and test pins
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "reg_rst_n"
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 25]
+
+# The specification's stream and register budgets, held in shift too
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+# Neighbouring blocks drive and load every pin
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains are added in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and test_mode only bypasses the reset synchronizers"
+
+# Both resets are synchronized on both edges by oshun_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized on both edges by a two-flop chain in their own clock domain"
+
+# Register addresses are word aligned, and the fields of the register map
+# leave these write-data bits unused in every register.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
+reason = "word-aligned addresses; no register field uses these write-data bits (see the register map of the interface document)"
+
+# Revision B's routed layout is the start. No cell is added, moved, removed
+# or resized, the clock trees keep their cells and sinks, and the wiring,
+# vias and fill of Metal4, Metal5 and TopMetal1 stay as they are, since the
+# clock trunks run there.
+[frozen]
+start = "build/compact/final/oshun_cpd.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal4", "Metal5", "TopMetal1", "Via3", "Via4", "TopVia1"]
+reason = "metal-only ECO on revision B: spare cells are connected by new wiring on Metal1 to Metal3 and their vias"
+
+# The edit changes the pins of 24 nets, which are routed again alone.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
+# Committed hand-off views of the compact derivative, from this level
+[[rebuilt]]
+committed = "views/compact/oshun_cpd.lef"
+built = "build/eco2/views/oshun_cpd.lef"
+
+[[rebuilt]]
+committed = "views/compact/oshun_cpd_*.lib"
+built = "build/eco2/views/oshun_cpd_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/oshun_cpd_chip.sdc"
+built = "build/eco2/views/oshun_cpd_chip.sdc"
+
+[[rebuilt]]
+committed = "views/compact/oshun_cpd_pins.rst"
+built = "build/eco2/views/oshun_cpd_pins.rst"
