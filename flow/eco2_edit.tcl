@@ -74,30 +74,100 @@ proc driven_by {net cell_pattern} {
   error "eco2: [$net getName] has no driver"
 }
 
+# Every net whose pins change is routed again in Metal1 to Metal3 alone, so a
+# signal is taken from a net whose present wiring keeps off the held layers:
+# the net itself, or else the nearest copy of it behind buffers.
+proc held_layers {net} {
+  global eco2_held_layers
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set names [lmap box [$via getBoxes] { [$box getTechLayer] getName }]
+    } else {
+      set names [list [[$shape getTechLayer] getName]]
+    }
+    foreach name $names {
+      if {$name in $eco2_held_layers} {
+        lappend layers $name
+      }
+    }
+  }
+  lsort -unique $layers
+}
+
+proc buffered_copies {net} {
+  set copies [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend copies {*}[buffered_copies [[$inst findITerm X] getNet]]
+    }
+  }
+  return $copies
+}
+
+proc routable_copy {net near} {
+  lassign [[find_inst $near] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach copy [buffered_copies $net] {
+    if {[llength [held_layers $copy]]} {
+      continue
+    }
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco2: [$net getName] and its buffered copies all have wiring on [held_layers $net]"
+  }
+  return $best
+}
+
 set rdata13 {u_regs.s_axil_rdata[13]$_DFFE_PP0P_}
 set rdata0 {u_regs.s_axil_rdata[0]$_DFFE_PP0P_}
+set target1 {u_regs.read_target[1]$_DFFE_PP0P_}
 set signals [dict create \
   core_rst_n [driven_by [reset_tree_net u_core_reset] sg13g2_mux2_*] \
   ctrl_write [driven_by [pin_net _72560_ X] sg13g2_and2_*] \
   wdata5 [port_input {s_axil_wdata[5]}] \
-  wstrb0 [port_input {s_axil_wstrb[0]}] \
-  read_fire [driven_by [pin_net _38563_ Y] sg13g2_inv_*] \
+  wstrb0 [routable_copy [port_input {s_axil_wstrb[0]}] spare_25_nand2] \
+  read_fire_n [driven_by [pin_net _38563_ A] sg13g2_nand2_*] \
   read_status [driven_by [pin_net _41692_ X] sg13g2_and2_*] \
-  read_id [driven_by [pin_net _39721_ X] sg13g2_and2_*] \
+  target_id_or_config [driven_by [pin_net _38815_ Y] sg13g2_nor2_*] \
+  target1_next [pin_net $target1 D] \
+  target1_copy [pin_net spare_27_flop_reg_clk Q] \
   rdata13_hold [driven_by [pin_net $rdata13 D] sg13g2_and2_*] \
   rdata0_read [driven_by [pin_net $rdata0 D] sg13g2_o21ai_*] \
   seen [pin_net spare_25_flop_reg_clk Q]]
 
 # Mapping onto the spares
 # Group 25 stands beside the register port's control logic and holds the
-# CORE_RESET_SEEN flag with its set and clear. Group 27 holds the two read
-# data bits, since the inputs of group 25's multiplexer lie under another
-# net's Metal2 wire. Each row is a cell, then its pins, each with the signal
-# it takes or, for an output, the new net it drives (name ending in a colon).
+# CORE_RESET_SEEN flag with its set and clear, and STATUS bit 13. Group 27
+# holds the ID's new bit 0. Its flop copies read_target[1], whose own wiring
+# climbs to Metal4 and Metal5, and its other read-target decodes come from a
+# NOR of bits 0 and 2 that already exists. Each row is a cell, then its pins,
+# each with the signal it takes or, for an output, the new net it drives
+# (name ending in a colon).
 #   core_in_reset = !core_rst_n
 #   seen_next     = core_in_reset | (seen & !(ctrl_write & wdata5 & wstrb0))
 #   rdata13_next  = read_status ? (seen | core_in_reset) : rdata13_hold
-#   rdata0_next   = rdata0_read | (read_fire & read_id)
+#   rdata0_next   = rdata0_read | (!read_fire_n & !target1_copy & target_id_or_config)
 set mapping {
   spare_25_inv_a         {A core_rst_n Y core_in_reset:}
   spare_25_and2          {A ctrl_write B wdata5 X clear_write:}
@@ -107,7 +177,9 @@ set mapping {
   spare_25_flop_reg_clk  {D seen_next}
   spare_25_or2           {A seen B core_in_reset X status_seen:}
   spare_27_mux2          {A0 rdata13_hold A1 status_seen S read_status X rdata13_next:}
-  spare_27_and2          {A read_fire B read_id X id_bit0:}
+  spare_27_flop_reg_clk  {D target1_next}
+  spare_27_nor2          {A read_fire_n B target1_copy Y read_low_target:}
+  spare_27_and2          {A read_low_target B target_id_or_config X id_bit0:}
   spare_27_or2           {A rdata0_read B id_bit0 X rdata0_next:}
 }
 lappend mapping $rdata13 {D rdata13_next} $rdata0 {D rdata0_next}
@@ -142,6 +214,11 @@ foreach {name pins} $mapping {
   $inst setDoNotTouch $untouchable
 }
 set changed [lsort -unique $changed]
+foreach net $changed {
+  if {[llength [held_layers $net]]} {
+    error "eco2: [$net getName] has wiring on [held_layers $net], which the ECO may not change"
+  }
+}
 
 # Wires of the changed nets go, and the route stage draws them again.
 foreach net $changed {

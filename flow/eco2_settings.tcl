@@ -5,3 +5,4 @@ source flow/design.tcl
 # TopMetal1 and the vias above Metal3 are held, since the clock trunks run
 # there and their wiring sets the hand-off Liberty's clock arcs.
 set eco2_layers Metal1-Metal3
+set eco2_held_layers {Metal4 Metal5 TopMetal1}

@@ -55,15 +55,18 @@ if {[info exists ::env(UNITS)] && $::env(UNITS)} {
     }
   }
 }
-# Cells named in a list, such as an ECO's added cells, in one colour
-if {[info exists ::env(HIGHLIGHT)]} {
-  set channel [open $::env(HIGHLIGHT)]
-  foreach line [split [read $channel] \n] {
-    if {[llength $line] > 0} {
-      gui::highlight_inst [lindex $line 0] 3
+# Cells named in a list, such as an ECO's added cells, in one colour, and
+# those of a second list, such as the spares that an ECO used, in another
+foreach {variable colour} {HIGHLIGHT 3 HIGHLIGHT_MORE 0} {
+  if {[info exists ::env($variable)]} {
+    set channel [open $::env($variable)]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] > 0} {
+        gui::highlight_inst [lindex $line 0] $colour
+      }
     }
+    close $channel
   }
-  close $channel
 }
 
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \

@@ -102,7 +102,7 @@ keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal4", "Metal5", "TopMetal1", "Via3", "Via4", "TopVia1"]
 reason = "metal-only ECO on revision B: spare cells are connected by new wiring on Metal1 to Metal3 and their vias"
 
-# The edit changes the pins of 24 nets, which are routed again alone.
+# The edit changes the pins of 27 nets, which are routed again alone.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -121,7 +121,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 27
 
 # Committed hand-off views of the compact derivative, from this level
 [[rebuilt]]
