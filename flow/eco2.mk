@@ -80,32 +80,30 @@ $(ECO2_FINAL): $(ECO2_ROUTE) $(ECO2_SRC)/patched
 eco2-gds eco2-views eco2-power: eco2-%: $(ECO2_FINAL) $(ECO2_SRC)/patched
 	$(ECO2_MAKE) $*
 
-# Hand-off views against revision B's: the abstract is listed line by line
-# where it differs, and the clock pins' arcs of each corner's model must be
-# equal, since the ECO holds the clock trees and the layers they run on.
+# Hand-off views against revision B's: the abstract pin by pin, and the arcs
+# of the clock pins in each corner's model within a tenth of a picosecond.
+# The ECO holds the clock trees and the layers they run on, and only the
+# coupling of new wires beside them may move their delay.
 ECO2_COMPARE_DIR := $(ECO2_DIR)/compare_revision_b
+ECO2_CLOCK_TOLERANCE := 0.0001
 
 eco2-views-against-revision-b: eco2-views
 	mkdir -p $(ECO2_COMPARE_DIR)
 	$(COMPACT_MAKE) views
-	diff $(COMPACT_DIR)/views/$(DESIGN).lef $(ECO2_DIR)/views/$(DESIGN).lef > $(ECO2_COMPARE_DIR)/lef.diff; \
-	  test $$? -le 1 && echo "abstract: $$(grep -c '^[<>]' $(ECO2_COMPARE_DIR)/lef.diff) lines differ from revision B's"
-	for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/liberty_clock_pins.py $(COMPACT_DIR)/views/$(DESIGN)_$$corner.lib > $(ECO2_COMPARE_DIR)/clock_$$corner.b || exit 1; \
-	  python3 scripts/liberty_clock_pins.py $(ECO2_DIR)/views/$(DESIGN)_$$corner.lib > $(ECO2_COMPARE_DIR)/clock_$$corner.eco2 || exit 1; \
-	  cmp $(ECO2_COMPARE_DIR)/clock_$$corner.b $(ECO2_COMPARE_DIR)/clock_$$corner.eco2 || exit 1; \
-	  echo "clock arcs $$corner: equal to revision B's"; \
-	done
+	python3 scripts/views_against.py $(COMPACT_DIR)/views $(ECO2_DIR)/views $(DESIGN) $(ECO2_CLOCK_TOLERANCE) \
+	  | tee $(ECO2_COMPARE_DIR)/views.rpt; exit $${PIPESTATUS[0]}
 
-# The comparison must fail on a model whose clock tree path differs by a
-# picosecond.
+# The comparison must fail on a slow model whose clock tree path is a
+# picosecond longer.
 eco2-views-against-revision-b-fails: eco2-views
 	mkdir -p $(ECO2_COMPARE_DIR)
-	awk '/min_clock_tree_path/ { shift = 1 } shift && /values\("/ { sub(/values\("0\./, "values(\"9."); shift = 0 } { print }' \
+	awk '/min_clock_tree_path/ { shift = 1 } shift && /values\("/ { sub(/values\("0\.7/, "values(\"0.701"); shift = 0 } { print }' \
 	  $(ECO2_DIR)/views/$(DESIGN)_slow.lib > $(ECO2_COMPARE_DIR)/shifted_slow.lib
 	! cmp -s $(ECO2_DIR)/views/$(DESIGN)_slow.lib $(ECO2_COMPARE_DIR)/shifted_slow.lib
-	python3 scripts/liberty_clock_pins.py $(ECO2_COMPARE_DIR)/shifted_slow.lib > $(ECO2_COMPARE_DIR)/clock_shifted.eco2
-	! cmp $(ECO2_COMPARE_DIR)/clock_slow.b $(ECO2_COMPARE_DIR)/clock_shifted.eco2
+	! python3 scripts/views_against.py $(COMPACT_DIR)/views $(ECO2_DIR)/views $(DESIGN) $(ECO2_CLOCK_TOLERANCE) \
+	  $(ECO2_COMPARE_DIR)/shifted_slow.lib > $(ECO2_COMPARE_DIR)/shifted.rpt
+	cat $(ECO2_COMPARE_DIR)/shifted.rpt
+	grep -q '^clock arcs slow: .*, over 0.1 ps$$' $(ECO2_COMPARE_DIR)/shifted.rpt
 
 eco2-check-floorplan: $(ECO2_FINAL)
 	mkdir -p $(ECO2_DIR)/checks

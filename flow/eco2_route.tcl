@@ -28,6 +28,10 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
+  set clearance 0
+  if {[$net getSigType] eq "CLOCK"} {
+    set clearance [ord::microns_to_dbu $eco2_clock_clearance]
+  }
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
     $shapes begin $wire
@@ -41,11 +45,12 @@ foreach net [$block getNets] {
         }
       } else {
         # A special wire needs an even width, so an odd patch grows by one
-        # unit, which only widens the obstacle.
-        set x1 [$shape xMin]
-        set y1 [$shape yMin]
-        set x2 [$shape xMax]
-        set y2 [$shape yMax]
+        # unit, which only widens the obstacle. Clock wires grow by a
+        # clearance, which keeps new wires from coupling to the trees.
+        set x1 [expr {[$shape xMin] - $clearance}]
+        set y1 [expr {[$shape yMin] - $clearance}]
+        set x2 [expr {[$shape xMax] + $clearance}]
+        set y2 [expr {[$shape yMax] + $clearance}]
         if {($x2 - $x1) % 2} {
           incr x2
         }

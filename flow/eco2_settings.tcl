@@ -6,3 +6,8 @@ source flow/design.tcl
 # there and their wiring sets the hand-off Liberty's clock arcs.
 set eco2_layers Metal1-Metal3
 set eco2_held_layers {Metal4 Metal5 TopMetal1}
+
+# New wires keep this far from the clock trees' wires, beyond the minimum
+# spacing, so that their coupling leaves the clock arcs of the hand-off model
+# as they were.
+set eco2_clock_clearance 0.25
