@@ -40,6 +40,14 @@ cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libraries[@]}")
 sed "s|@LIBERTY@|${liberty%, }|" tools/equivalence.yaml > "$work/job.yaml"
 
+# A netlist with a copied register is compared from the reset, named in
+# EQUIV_RESET as "rst_n: 0, reg_rst_n: 0", since the copy and its original
+# may power up apart.
+if [ -n "${EQUIV_RESET:-}" ]; then
+  echo "reset: {$EQUIV_RESET}" >> "$work/job.yaml"
+  echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> "$work/job.yaml"
+fi
+
 cd "$work"
 start=$SECONDS
 status=0
