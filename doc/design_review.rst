@@ -13,7 +13,10 @@ what the plan asked for, and MR-3 a fault found in the RTL while the cases of
 ER-3 were written. Rows CR-1 to CR-5 come from the review of the compact
 derivative's plan. Rows BR-1 to BR-4 record behaviour that the specification
 left unstated until the cases of release 2.1 were written against it. The
-status names the result of the covering run.
+status names the result of the covering run. The review of release 2.2, the
+spare cells and the fix of MR-3, has a table of its own at the end, whose
+rows are cited with the section's title because their IDs repeat those of the
+second review.
 
 .. list-table::
    :header-rows: 1
@@ -286,15 +289,23 @@ status names the result of the covering run.
        host that polls PLAN_DONE waits for ever. A BIST_START in such a write
        is lost the same way.
      - low
-     - No change, because the RTL is frozen. The interface's row for a
-       register access during a core reset gives the outcome, and the host
-       must start again after a core reset.
+     - No change at oshun_cpd, oshun_cpd_eco1 and oshun_cpd_compact
+       (revision B included), because their RTL is frozen. The interface's
+       row for a register access during a core reset gives the outcome, and
+       the host must start again after a core reset. Fixed at the ECO level
+       oshun_cpd_compact_eco2 as a metal-only ECO on revision B: a sticky
+       register-domain flag, STATUS.CORE_RESET_SEEN, which every core reset
+       sets and CTRL bit 5 clears, and ID 0x4F530003 (section Review of
+       release 2.2 below).
      - the reset_core run, with a CTRL write whose ready rises 40 edges
        before R, at R and after R (held off) for PLAN_START and for
-       BIST_START, on the RTL and both netlists at each level
-     - passed: the starts before and at R are lost as stated, PLAN_DONE
-       reads 0 after them, and the held-off starts run to PLAN_DONE and
-       BIST_DONE with the residual bit-exact
+       BIST_START, on the RTL and both netlists at each level. At
+       oshun_cpd_compact_eco2, the handshake at each edge from R - 2 to
+       R + 2 at both phases of R, on the patched RTL and the ECO netlist.
+     - passed at the three levels: the starts before and at R are lost as
+       stated, PLAN_DONE reads 0 after them, and the held-off starts run to
+       PLAN_DONE and BIST_DONE with the residual bit-exact. Not yet run at
+       oshun_cpd_compact_eco2.
    * - CR-1
      - The requirements fix the outline at 46% starting utilization, and the
        derivative's plan kept the same limits with an outline at about 60%.
@@ -422,3 +433,93 @@ status names the result of the covering run.
        copy write_data_bit
      - passed: every functional write equals the model's word, and the
        faulty copy fails M9 at its first wrong write
+
+Review of release 2.2
+=====================
+
+Release 2.2 lays the compact derivative out again with spare cells
+(revision B) and fixes MR-3 at a new level, oshun_cpd_compact_eco2, as a
+metal-only ECO on revision B's routed database. Each row is a fault that the
+review of that change showed with a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - SR-1
+     - The register domain sees a core reset through the second stage of
+       the core's reset synchronizer, first at R + 1 (R odd against reg_clk)
+       or R + 2 (R even). A CTRL write with its handshake at R - 1 gets OKAY,
+       and the core samples its start at R, where the reset clears it, so
+       the start is lost with BUSY, DONE and REFUSED at 0. With the handshake
+       at R - 2 the core starts at R - 1 and the reset cuts the run, which
+       no write response can report. An earlier view of the reset would need
+       the synchronizer's first stage, which may drive only the second, and
+       with test_mode high there is no synchronizer.
+     - high
+     - A sticky register-domain flag, STATUS.CORE_RESET_SEEN, which every
+       core reset sets and the host clears with CTRL bit 5. A refusal with
+       SLVERR could only cover handshakes after the register domain sees the
+       reset, and none is added.
+     - the handshake at each clk edge from R - 2 to R + 2 at both phases of
+       R, on the patched RTL and the ECO netlist
+     - not yet run
+   * - SR-2
+     - A STATUS read whose ready rose at R (R even) completes at R + 2 with
+       the values from just before that edge. The core fields read 0, the
+       start has cleared PLAN_DONE, and a flag flop in the register domain
+       is only being set at R + 2, so the read shows the MR-3 signature with
+       the flag still 0.
+     - medium
+     - STATUS reads the flag ORed with the core-in-reset signal, and a set
+       of the flag wins over a clear at the same edge.
+     - STATUS reads placed to complete at R + 1 (R odd) and R + 2 (R even)
+       in the same cases
+     - not yet run
+   * - SR-3
+     - The project's scan shift check counts every reset flop of the
+       netlist against the flops on chains. The 42 to 84 spare flops, left
+       off the chains, would stop revision B's check at the final stage, and
+       a spare flop put to use would be a working flop outside every chain,
+       against full scan in eight chains.
+     - medium
+     - Spare flops are scan flops like every other. From revision B on each
+       is clocked and reset by its own domain, has its D tied and is
+       stitched into a chain of its own clock. An ECO that uses one changes
+       only its D.
+     - the scan shift check and the chain balance at revision B and at the
+       ECO level
+     - not yet run
+   * - SR-4
+     - The flow repairs antennas only by inserting diode cells, which fails
+       base_layers in the [frozen] table. With the kit's cumulative antenna
+       ratio a flop's D pin allows about 22 um2 of metal that is not yet
+       joined to its driver, roughly 100 um of minimum-width wire, while the
+       spare groups stand about 185 um apart.
+     - medium
+     - Every spare group holds one or two unconnected antenna diodes, and
+       the ECO repairs with those or with layer jumps.
+     - the antenna check of the ECO level, and base_layers in its [frozen]
+       table
+     - not yet run
+   * - SR-5
+     - The full detailed route of the release 1.2 ECO rerouted 1,552 nets
+       for 962 that it touched and moved reg_clk arrivals by about 13 ps, and
+       the router moves clock trunks on Metal4 and Metal5 whatever their wire
+       type. The hand-off Liberty would then differ from revision B's, while
+       clock_tree in the [frozen] table covers only the cells, their places
+       and the sinks.
+     - medium
+     - The ECO routes only the changed nets, with every other net held as
+       special wiring, and splices their wiring into the database. layers in
+       the [frozen] table holds Metal4, Metal5, TopMetal1 and the vias above
+       Metal3.
+     - layers and clock_tree in the [frozen] table of the ECO level, and the
+       comparison of the ECO level's Liberty clock arcs with revision B's
+     - not yet run

@@ -10,6 +10,39 @@ is seen at those ports, fully enough to verify from. The arithmetic and the
 cycle rules behind the residual are in *oshun-cpd specification*, sections
 Number formats and arithmetic and Cycle-level behaviour.
 
+The same ports serve four levels of the design. They differ only in the
+registers below, and where their behaviour differs this page names the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 14 13 13
+
+   * - Level
+     - Design
+     - ID
+     - CLIPPED
+     - CORE_RESET_SEEN
+   * - oshun_cpd
+     - release 1.1, the frozen RTL
+     - 0x4F530001
+     - no
+     - no
+   * - oshun_cpd_eco1
+     - release 1.2, an ECO on oshun_cpd
+     - 0x4F530002
+     - yes
+     - no
+   * - oshun_cpd_compact
+     - release 1.2 in the compact outline, revision B from release 2.2
+     - 0x4F530002
+     - yes
+     - no
+   * - oshun_cpd_compact_eco2
+     - release 2.2, a metal-only ECO on revision B
+     - 0x4F530003
+     - yes
+     - yes
+
 Ports
 =====
 
@@ -237,13 +270,13 @@ lives in the register domain.
    * - 0x000
      - ID
      - RO
-     - 0x4F530002
+     - by level
      - identification
    * - 0x004
      - CTRL
      - W1S
      - 0x00000000
-     - commit request, starts and clip clear
+     - commit request, starts and flag clears
    * - 0x008
      - CONFIG
      - RW
@@ -253,7 +286,7 @@ lives in the register domain.
      - STATUS
      - RO
      - 0x00000000
-     - planner, BIST, commit and update state, clip flag
+     - planner, BIST, commit and update state, clip and core reset flags
    * - 0x010
      - PLAN_INFO
      - RO
@@ -271,8 +304,10 @@ lives in the register domain.
      - master line list
 
 Addresses 0x014 to 0x0FC and 0x280 to 0xFFF are unmapped. ID reads
-0x4F530002 in release 1.2 and 0x4F530001 in release 1.1, so software can tell
-which release it drives before it uses CLIPPED or CLIP_CLEAR.
+0x4F530001 at oshun_cpd (release 1.1), 0x4F530002 at oshun_cpd_eco1 and
+oshun_cpd_compact (release 1.2) and 0x4F530003 at oshun_cpd_compact_eco2
+(release 2.2), so software can tell which design it drives before it uses
+CLIPPED, CLIP_CLEAR, CORE_RESET_SEEN or CORE_RESET_SEEN_CLEAR.
 
 .. list-table:: CTRL (0x004)
    :header-rows: 1
@@ -295,8 +330,12 @@ which release it drives before it uses CLIPPED or CLIP_CLEAR.
      - CLIP_CLEAR
      - Writing 1 clears STATUS.CLIPPED (see `Clip flag`_). Reads 0.
        New in release 1.2.
+   * - 5
+     - CORE_RESET_SEEN_CLEAR
+     - Writing 1 clears STATUS.CORE_RESET_SEEN (see `Core reset flag`_).
+       Reads 0. New in release 2.2, at oshun_cpd_compact_eco2 only.
 
-Writing 0 to a bit has no effect, and all four bits sit in byte 0.
+Writing 0 to a bit has no effect, and all five bits sit in byte 0.
 
 .. list-table:: CONFIG (0x008)
    :header-rows: 1
@@ -366,12 +405,17 @@ gives the stable range of STEP_SHIFT and a recommended FOLD_SHIFT for each B.
      - CLIPPED
      - An output beat was saturated since the last clear or core reset (see
        `Clip flag`_). New in release 1.2.
+   * - 13
+     - CORE_RESET_SEEN
+     - A core reset has been seen since the last clear, or the core is in
+       reset (see `Core reset flag`_). New in release 2.2, at
+       oshun_cpd_compact_eco2 only.
    * - 31:16
      - UPDATE_COUNT
      - Synthesis bank swaps since the core reset, modulo 65,536.
 
-PLAN_DONE, COMMIT_PENDING and PLAN_REFUSED are kept in the register domain, and
-the other fields come from the core.
+PLAN_DONE, COMMIT_PENDING, PLAN_REFUSED and the flag behind CORE_RESET_SEEN
+are kept in the register domain, and the other fields come from the core.
 
 For a BIST start whose CTRL write has its handshake at reg_clk edge W, the
 core updates BIST_REFUSED at clk edge W + 1. An accepted start also sets
@@ -480,6 +524,49 @@ returns 0 if no beat at 105 is clipped.
 The outcome where a clear, a clipped beat, a read, a refused write or a reset
 meet is given in `Requests that meet`_ and `Resets`_.
 
+Core reset flag
+---------------
+
+Release 2.2 adds STATUS.CORE_RESET_SEEN and CTRL.CORE_RESET_SEEN_CLEAR at
+oshun_cpd_compact_eco2. At the other levels bit 13 of STATUS reads 0 and bit 5
+of CTRL ignores writes. The flag tells the host that a core reset has happened
+since it last cleared the flag, so that a start which a core reset lost or cut
+never leaves a host polling STATUS waiting for ever (see `Starts that meet a
+core reset`_).
+
+The flag is a register-domain flop. It sees the core reset through the
+output of the core's reset synchronizer, which is the raw rst_n pin with
+test_mode high. Here clk edges are numbered so that reg_clk rises at the even
+ones, and R is the edge at which a core reset takes effect, as defined in
+`Resets`_. The flag follows these rules:
+
+* Set. The flag is set at every reg_clk edge that samples the core in reset.
+  The first such edge is R + 1 when R is odd and R + 2 when R is even, and the
+  last is the last reg_clk edge up to the edge X at which the reset ends. The
+  flag stays set after the reset until it is cleared.
+* Clear. A CTRL write with wstrb[0] and wdata[5] high that is not refused with
+  SLVERR, with its handshake at reg_clk edge W, clears the flag at W. If W
+  also samples the core in reset, the set wins and the flag ends set. A STATUS
+  read with its handshake at W + 2 or later sees the result. A PLAN_START or
+  BIST_START that is refused in the same write does not stop the clear, and
+  the bit is decided on its own like the other bits of CTRL.
+* Read. A STATUS read returns in CORE_RESET_SEEN the flag ORed with the
+  core's reset state, both as they were just before the reg_clk edge of its
+  address handshake. A read that completes while the core is in reset, which
+  only a read whose ready rose before the register domain saw the reset can
+  do, therefore returns 1 although the flag is only set at that edge.
+* Register-domain reset. reg_rst_n clears the flag, as it clears PLAN_DONE.
+  A core reset that is still in effect when the register-domain reset ends
+  sets the flag at the first reg_clk edge after that end, so after power-up
+  the flag can read 1. The host clears it with its first start.
+
+For example, with a core reset that takes effect at edge 101 the flag is set
+at edge 102. A STATUS read with its handshake at 100 returns the flag as it
+was, and one at 102 returns 1. A clear with its handshake at 102 loses against
+the set, and the flag ends set. With R = 100 instead, the flag is set at 102,
+a read at 100 returns the old flag and one at 102 returns 1, from the core's
+reset state.
+
 Requests that meet
 ==================
 
@@ -527,7 +614,11 @@ Requests that meet
        finishes, and the host must start again after the reset. A CTRL write
        whose ready would rise after R is held off until the reset ends and
        then completes, and its start acts as usual. Accesses to other
-       registers complete as usual.
+       registers complete as usual. This is the stated behaviour of
+       oshun_cpd, oshun_cpd_eco1 and oshun_cpd_compact (row MR-3 of the
+       *Design review*). At oshun_cpd_compact_eco2 the transfers and the
+       starts behave the same way, and CORE_RESET_SEEN tells the host that
+       the reset met its start (see `Starts that meet a core reset`_).
    * - A core reset during BIST
      - BIST ends at once, whatever element it is in, and the reset clears
        BIST_BUSY, BIST_DONE, BIST_FAIL and BIST_REFUSED. After the reset
@@ -580,6 +671,15 @@ Requests that meet
        so the flag is 0 either way. Every other CTRL or STATUS access is held
        off until the reset ends, and the first STATUS read after the reset
        returns 0 unless a clipped beat has been put on the port since.
+   * - A CORE_RESET_SEEN_CLEAR with its handshake at a reg_clk edge that
+       samples the core in reset (oshun_cpd_compact_eco2)
+     - The set wins and CORE_RESET_SEEN ends set, so that no core reset is
+       missed. Only a write whose ready rose before the register domain saw
+       the reset can have its handshake there.
+   * - A STATUS read and a CORE_RESET_SEEN_CLEAR with their handshakes at
+       the same edge (oshun_cpd_compact_eco2)
+     - The read returns the flag as it was before the clear, ORed with the
+       core's reset state.
    * - A register-domain reset and CLIPPED
      - CLIPPED is kept. A register-domain reset that takes effect at the
        handshake edge W of a clear lands in the cycle right after the
@@ -658,7 +758,8 @@ clock. The resets are independent, and either may be asserted at any time.
      - Clears the stream, fold, update sequencer, planner, lanes, amplitudes,
        comb valid flags, BIST controller, phase counter and the core fields of
        STATUS and PLAN_INFO, CLIPPED included. The register domain, with its
-       settings and master line list, is kept. The first block end after the
+       settings and master line list, is kept. At oshun_cpd_compact_eco2 the
+       register domain sets CORE_RESET_SEEN. The first block end after the
        reset commits (forced) and reloads the list. The first sample after it
        has k = 0 and a comb of zero.
      - s_axis_tready and m_axis_tvalid are low. Samples accepted in the three
@@ -667,7 +768,8 @@ clock. The resets are independent, and either may be asserted at any time.
        s_axis_tready rises at the first edge after the reset ends.
    * - reg_rst_n
      - Returns CONFIG, CARRIER, LINE, COMMIT_PENDING, PLAN_DONE and
-       PLAN_REFUSED to their reset values. The core keeps its shadow settings,
+       PLAN_REFUSED to their reset values, and CORE_RESET_SEEN at
+       oshun_cpd_compact_eco2. The core keeps its shadow settings,
        lines, amplitudes, comb and CLIPPED, and goes on cancelling and updating
        with them until its next commit.
      - awready, wready, arready, bvalid and rvalid are low, and an access in
@@ -683,7 +785,295 @@ the ready of its port has risen.
 
 test_mode must be low in functional use. With test_mode high the
 synchronizers are bypassed: a reset takes effect as soon as its pin falls and
-ends as soon as it rises, with the effects in the table above. test_mode may
+ends as soon as it rises, with the effects in the table above. Its edges are
+then named after the pin. A reset whose pin falls after edge R and before
+R + 1 takes effect at R, and one whose pin rises after edge X and before
+X + 1 ends at X, where the pin changes within its budget after the edge. In
+both modes the logic of the domain keeps nothing that it loads at the edges
+from R to X, and acts again from X + 1. test_mode may
 change only while both reset pins have held one level for at least two
 cycles of their own clocks. A change under that rule is seen at no port (see
 the *oshun-cpd specification*, section Clocks, resets and modes).
+
+Starts that meet a core reset
+=============================
+
+At oshun_cpd_compact_eco2 a host that starts the planner or BIST and then
+polls STATUS never waits for ever, wherever a core reset meets the start.
+Each start runs to its DONE, is refused in a way that STATUS shows, or meets
+a core reset that CORE_RESET_SEEN shows, and STATUS alone tells the host
+which. The transfers and the starts themselves behave as at the other levels,
+where the row for a register access during a core reset in `Requests that
+meet`_ states the outcome (MR-3). No CTRL write is refused with SLVERR because
+of a core reset.
+
+In this section W is the reg_clk edge of the CTRL write's handshake, R the
+clk edge at which the core reset takes effect and X the edge at which it ends,
+as defined in `Resets`_, with the clk edges numbered so that reg_clk rises at
+the even ones. BUSY, DONE and REFUSED stand for PLAN_BUSY, PLAN_DONE and
+PLAN_REFUSED for a PLAN_START, and for BIST_BUSY, BIST_DONE and BIST_REFUSED
+for a BIST_START. A start in the same write as the other one is decided on its
+own, so each has its own outcome.
+
+Poll loop
+---------
+
+The host starts a run and waits for it with this loop, which ends wherever a
+core reset meets it:
+
+#. Write CTRL with the start bit (PLAN_START or BIST_START) and
+   CORE_RESET_SEEN_CLEAR set and COMMIT clear. The write gets OKAY.
+#. Read STATUS, with each read offered after the write's response and after
+   the response of the read before, and check the fields in this order:
+
+   * REFUSED is 1. The start was refused, and the host acts as `Refusals`_
+     says.
+   * DONE is 1. The run has finished. After BIST, BIST_FAIL is valid.
+   * CORE_RESET_SEEN is 1. A core reset met the start or the run, and the
+     host goes on with step 3.
+   * Otherwise the host reads again.
+
+#. Write CTRL with CORE_RESET_SEEN_CLEAR alone. The port holds this write off
+   until the core has left reset. Then read STATUS once. If BUSY or DONE is 1,
+   the start reached the core after the reset, and the host goes back to step
+   2. Otherwise it goes back to step 1.
+
+REFUSED comes first, because a refused start leaves DONE from an earlier run.
+DONE comes before CORE_RESET_SEEN, because PLAN_DONE is kept in the register
+domain through a core reset that follows a finished run. Step 3 clears the
+flag before the host polls again, so a later reset is seen, and its write
+needs no timer, because every CTRL access is held off until the core leaves
+reset.
+
+Outcome of each placement
+-------------------------
+
+The table gives the outcome of a CTRL write with PLAN_START or BIST_START and
+CORE_RESET_SEEN_CLEAR set, for the handshake W at each clk edge from R - 2 to
+R + 2. W is a reg_clk edge, so R even gives the placements R - 2, R and R + 2,
+and R odd gives R - 1 and R + 1. The planner is idle, no commit is pending,
+the loop is disabled, no update or BIST runs, and the reset ends at X = R + 4
+or later, as every reset whose pin stays low for four clk cycles or more does.
+The start is decided at the core at W + 1 and W + 2, the two clk edges that
+sample the register domain's start pulse, and acts at the first of them that
+is not from R to X.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 9 30 20 26
+
+   * - W
+     - R
+     - BRESP
+     - Start at the core
+     - CORE_RESET_SEEN
+     - Poll loop
+   * - R - 2
+     - even
+     - OKAY
+     - Runs from R - 1, with BUSY 1 from R - 1, and the reset cuts the run
+       at R.
+     - Cleared at R - 2, set at R + 2.
+     - The first read completes at R + 2 at the earliest and returns BUSY 0
+       and CORE_RESET_SEEN 1. Step 3 finds BUSY and DONE 0, and step 1 starts
+       again.
+   * - R - 1
+     - odd
+     - OKAY
+     - Acts at R, where the reset clears it. Lost, and BUSY never reads 1.
+     - Cleared at R - 1, set at R + 1.
+     - The first read is held off until the reset ends and returns
+       CORE_RESET_SEEN 1. Step 3 finds BUSY and DONE 0, and step 1 starts
+       again.
+   * - R
+     - even
+     - OKAY
+     - Reaches the core at R + 1 and R + 2, both in reset. Lost.
+     - Cleared at R, set at R + 2.
+     - As for R - 1.
+   * - R + 1
+     - odd
+     - OKAY
+     - Reaches the core at R + 2 and R + 3, both in reset. Lost.
+     - Set at R + 1, where the set wins over the write's clear.
+     - As for R - 1.
+   * - R + 2
+     - even
+     - OKAY
+     - Reaches the core at R + 3 and R + 4, both in reset. Lost.
+     - Set at R + 2, where the set wins over the write's clear.
+     - As for R - 1.
+   * - held off
+     - either
+     - OKAY
+     - The write's ready rises at the first reg_clk edge after X, and W is the
+       next reg_clk edge. The start acts at W + 1 as usual and runs.
+     - Set by the reset and cleared at W.
+     - Step 2 ends at DONE, as without a reset.
+
+A write whose ready rose at R or earlier has its handshake at R + 1 (R odd)
+or R + 2 (R even) at the latest, and every later write to CTRL is held off, as
+in the last row. A handshake at R - 3 (R odd) or earlier starts a run that the
+reset cuts, as in the first row. The poll loop offers its first read after the
+write's response, so that read's ready rises at W + 2 at the earliest and its
+handshake is at W + 4 or later.
+
+After every placement from R - 2 to R + 2, and once the core has left reset,
+STATUS returns BUSY 0, DONE 0, REFUSED 0 and CORE_RESET_SEEN 1 until the host
+clears the flag. For a PLAN_START the register domain has cleared PLAN_DONE
+and PLAN_REFUSED at W, and for a BIST_START the reset has cleared BIST_DONE,
+BIST_FAIL and BIST_REFUSED. The other core fields of STATUS, PLAN_INFO
+included, read 0 as after every core reset.
+
+Reads around the reset
+----------------------
+
+A STATUS read whose ready rose at R or earlier completes at the first reg_clk
+edge after R at the latest, and a read whose ready has not risen by then is
+held off until the reset ends. A read placed to complete at R + 1 (R odd) or
+R + 2 (R even) is the one that would miss the reset if CORE_RESET_SEEN read
+the flag alone. Reads are placed there by offering arvalid so that the ready
+rises at R - 1 (R odd) or R (R even).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 20 33 24
+
+   * - R
+     - Read's handshake
+     - CORE_RESET_SEEN
+     - Core fields (BUSY, BIST_DONE, BIST_FAIL, BIST_REFUSED, LOOP_ENABLED,
+       CLIPPED, UPDATE_COUNT)
+     - PLAN_DONE, PLAN_REFUSED
+   * - odd
+     - R - 1
+     - the flag before the edge, 0 after a clear at R - 3 or earlier
+     - as before the reset, BUSY 1 after a start with W = R - 3 or earlier
+     - as the register domain holds them
+   * - odd
+     - R + 1
+     - 1, from the core's reset state, while the flag is set at the same
+       edge
+     - 0
+     - as the register domain holds them
+   * - even
+     - R
+     - the flag before the edge, 0 after a clear at R - 2 or earlier
+     - as before the reset, BUSY 1 after a start with W = R - 2 or earlier
+     - as the register domain holds them
+   * - even
+     - R + 2
+     - 1, from the core's reset state, while the flag is set at the same
+       edge
+     - 0
+     - as the register domain holds them
+   * - either
+     - held off, after X
+     - 1, from the flag
+     - 0, unless a start has reached the core since the reset
+     - as the register domain holds them
+
+A read with its handshake at the same edge as the CTRL write returns PLAN_DONE,
+PLAN_REFUSED and the flag as they were before the write, so at R + 1 (R odd)
+or R + 2 (R even) such a read can return a PLAN_DONE of 1 from an earlier run
+beside CORE_RESET_SEEN 1. The poll loop never places a read there, because it
+reads only after the write's response.
+
+Why the loop ends
+-----------------
+
+In every placement from R - 2 to R + 2 the flag is set at the first reg_clk
+edge after R, which is never earlier than W. Either the write's clear came
+before, or the set wins at the same edge, so the flag reads 1 from that edge
+until the host clears it. A read of step 2 that completes at that edge returns
+1 from the core's reset state, and every later read is held off until the
+reset ends and returns 1 from the flag. Step 3's write completes only after
+the core has left reset, its read finds BUSY and DONE at 0, and step 1 then
+writes the start to a core that is out of reset. A write held off by the reset
+starts its run as usual, and step 2 ends at DONE. The loop therefore ends
+after each core reset, and it ends for good at DONE or REFUSED once core
+resets stop.
+
+Short resets
+------------
+
+A reset that ends at X = R + 2 or R + 3, which a pin low for two or three clk
+cycles gives, can end before the start pulse of a late write has passed. The
+start then acts at the first edge after X, although the write met the reset,
+and CORE_RESET_SEEN is set all the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - W
+     - R
+     - X = R + 2
+     - X = R + 3
+   * - R - 2
+     - even
+     - runs from R - 1 and is cut at R
+     - runs from R - 1 and is cut at R
+   * - R - 1
+     - odd
+     - lost
+     - lost
+   * - R
+     - even
+     - lost
+     - lost
+   * - R + 1
+     - odd
+     - runs from R + 3
+     - lost
+   * - R + 2
+     - even
+     - runs from R + 3
+     - runs from R + 4
+
+A start that runs after the reset sets BUSY at that edge, and its run follows
+from that edge as a normal start's follows from W + 1. For BIST,
+s_axis_tready rises at X + 1 as after every core reset, falls at the edge
+after the start, and BIST_DONE is set 10,263 edges after the start. The run
+goes on to DONE while CORE_RESET_SEEN reads 1. Step 2 of the loop ends at CORE_RESET_SEEN, or at
+DONE if the run has already finished, and step 3 finds BUSY or DONE at 1 and
+goes back to step 2, which ends at DONE. Repeating the start instead would
+have it refused while the first run goes on.
+
+A run that a later reset cuts
+-----------------------------
+
+A start that the core accepts at W + 1 runs with BUSY 1. A core reset that
+takes effect at a later edge R cuts it, in the way that `Requests that meet`_
+gives for the planner and for BIST, and sets the flag at the first reg_clk
+edge after R. Reads of step 2 with their handshake at R or earlier return
+BUSY 1, DONE 0 and CORE_RESET_SEEN 0, and a read at the first reg_clk edge
+after R and every later one return BUSY 0, DONE 0 and CORE_RESET_SEEN 1. Step 3 finds BUSY and
+DONE at 0, and step 1 starts the run again.
+
+A reset after the run has finished leaves PLAN_DONE at 1, so the loop ends at
+DONE even if it reads CORE_RESET_SEEN 1 in the same read. BIST_DONE and
+BIST_FAIL are core fields, and a reset clears them. If the loop has not read
+BIST_DONE before that reset, it finds CORE_RESET_SEEN, and step 1 runs BIST
+again.
+
+With test_mode high
+-------------------
+
+With test_mode high the raw rst_n pin drives the core's reset and the flag.
+With R and X named after the pin as in `Resets`_, the core keeps nothing that
+it loads at R, the register domain first samples the reset at R + 1 (R odd) or
+R + 2 (R even), and the core acts again from X + 1, as in functional use. So
+every table of this section holds unchanged with test_mode high. A pin that
+stays low for two or three clk cycles gives the short resets above, and one
+low for four or more the main table.
+
+Refused starts
+--------------
+
+A PLAN_START that the register domain refuses sets PLAN_REFUSED at W, which a
+core reset keeps, so the loop ends at REFUSED. A BIST_START that the core
+refuses at W + 1 sets BIST_REFUSED, which a reset at R clears. The loop then
+ends at REFUSED if one of its reads completes from W + 2 to the last reg_clk
+edge up to R, and otherwise at CORE_RESET_SEEN, after which step 1 tries the
+start again.

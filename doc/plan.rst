@@ -378,6 +378,56 @@ before use. The exact cycles of set, read and clear, and the outcome wherever
 they meet BIST, a refused write or a reset, are specified in *oshun-cpd ports
 and registers*, section Clip flag.
 
+Core reset flag
+===============
+
+A PLAN_START or BIST_START in a CTRL write that meets a core reset can be lost
+while the write gets OKAY, and a host that polls STATUS for the start's
+outcome then waits for ever (row MR-3 of the *Design review*). oshun_cpd,
+oshun_cpd_eco1 and oshun_cpd_compact keep this as stated behaviour, and the
+host must start again after a core reset. Release 2.2 fixes it at one level
+only, ``oshun_cpd_compact_eco2``, a metal-only ECO on revision B of the
+compact derivative (see `Compact derivative`_).
+
+The fix cannot be a refusal at the handshake. The register domain sees a core
+reset only through the synchronizer's output, at R + 1 or R + 2 of the clk
+edge R at which the reset takes effect, depending on the phase of reg_clk. A
+start whose write has its handshake at R - 1 reaches the core at R and is lost
+there, and one at R - 2 starts a run that the reset cuts an edge later, while
+the write has long been answered. An earlier view of the reset would need the
+synchronizer's first stage, which must drive nothing but the second, and with
+test_mode high there is no synchronizer at all.
+
+So the level reports the reset instead. A register-domain flop, core_reset_seen,
+is set at every reg_clk edge that samples the core in reset and is cleared by
+writing 1 to CTRL bit 5 (CORE_RESET_SEEN_CLEAR). A set wins over a clear at
+the same edge. STATUS bit 13 (CORE_RESET_SEEN) reads the flop ORed with the
+core-in-reset signal, because a STATUS read that completes during the reset
+returns the values from just before the edge at which the flop is set. The
+flop takes the same core-in-reset signal that holds off the core-side
+accesses, which is the raw pin with test_mode high, so it works alike in both
+modes. No start is refused because of a reset, and no SLVERR is added. ID
+reads 0x4F530003 at this level, so that software can tell the fixed layout
+from revision B.
+
+The host writes the start and the clear in one CTRL write and polls STATUS
+until REFUSED, DONE or CORE_RESET_SEEN. After CORE_RESET_SEEN it clears the
+flag, which the port holds off until the core has left reset, and starts
+again unless the start reached the core after a short reset. The outcome for a
+handshake at every clk edge from R - 2 to R + 2 at both phases of reg_clk,
+the reads around the reset, the poll loop and why it always ends are given in
+*oshun-cpd ports and registers*, section Starts that meet a core reset.
+
+The change in RTL is a second patch, applied after the release 1.2 patch to
+``oshun_regs`` and the ID constant in ``oshun_pkg``: one register-domain
+flop, its next state core_in_reset | (core_reset_seen & !clear), the decode of
+bit 5 beside that of CLIP_CLEAR, an OR into bit 13 of the read multiplexer and
+the changed ID. The patched RTL is resynthesised as the reference of the
+equivalence proof. The fix is then mapped by hand onto a spare scan flop of
+the register domain and onto spare gates and tie cells of the southwest
+group, and only wiring changes. The spare flop keeps its place on its
+register-domain chain, so the chains of revision B stand.
+
 Memory BIST
 ===========
 
@@ -1208,6 +1258,12 @@ and scripts, with its own settings (flow/compact_settings.tcl, read over
 flow/settings.tcl) in a build folder of its own. The chip places the macro
 twice, so the smaller outline gives back about 1 mm2 of the chip,
 2 x (2,282,796 - 1,755,759) um2 = 1,054,074 um2.
+
+Release 2.2 lays the derivative out again with spare cells as revision B, on
+the same RTL, outline, pin plan and regions, and adds a fourth level,
+``oshun_cpd_compact_eco2``, which fixes MR-3 on revision B's routed database
+as a metal-only ECO (see `Core reset flag`_). Only that level changes the
+behaviour at the ports.
 
 The outline is the one requirement that changes. The 46% starting utilization
 that the requirements fix at RTL freeze stays with ``oshun_cpd`` and
