@@ -614,8 +614,15 @@ Requests that meet
        finishes, and the host must start again after the reset. A CTRL write
        whose ready would rise after R is held off until the reset ends and
        then completes, and its start acts as usual. Accesses to other
-       registers complete as usual. This is the stated behaviour of
-       oshun_cpd, oshun_cpd_eco1 and oshun_cpd_compact (row MR-3 of the
+       registers complete as usual. A reset that ends at R + 2 or R + 3 can
+       end before the core has sampled a start with its handshake at R + 1
+       or R + 2, and that start then acts after the reset, as `Short
+       resets`_ gives for every level. A STATUS read whose ready rose at R
+       or earlier and whose handshake is after R returns the core fields as
+       the reset left them, which is 0, PLAN_DONE and PLAN_REFUSED as the
+       register domain holds them, and CORE_RESET_SEEN as `Reads around the
+       reset`_ gives. This is the stated behaviour of oshun_cpd,
+       oshun_cpd_eco1 and oshun_cpd_compact (row MR-3 of the
        *Design review*). At oshun_cpd_compact_eco2 the transfers and the
        starts behave the same way, and CORE_RESET_SEEN tells the host that
        the reset met its start (see `Starts that meet a core reset`_).
