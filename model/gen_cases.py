@@ -36,6 +36,7 @@ OP_PLACEMENT = 0x1C
 OP_TEST_MODE = 0x1D
 OP_BIST_CUT = 0x1E
 OP_CTL_END = 0x1F
+OP_POLL_STUCK = 0x22
 
 # Schedule opcodes and block end actions
 OP_BLOCK_END = 0x01
@@ -98,6 +99,15 @@ RESET_EFFECT = 2
 RESET_AFTER_START = 40
 PLACEMENT_HELD = 1 << 16
 PLACEMENT_READ = 1 << 17
+
+# Handshake edges W - R of an access placed against the edge R of a core reset. A ready
+# rises at a reg_clk edge, so W - R is even when R falls on a reg_clk edge and odd when it
+# falls between two. From R + 3 on the ready would rise after R and is held off.
+BOUNDARY_HANDSHAKES = (-2, -1, 0, 1, 2)
+HELD_HANDSHAKES = (3, 4)
+
+# How long a host poll is followed where the stated outcome is that it waits for ever
+STUCK_CYCLES = 2000
 
 # Downstream plan of 64 QAM carriers, 57 to 435 MHz on a 6 MHz raster
 QAM_PLAN = [228 + 24 * n for n in range(64)]
@@ -366,6 +376,86 @@ class Case:
         else:
             offset = READY_AFTER_START - delay - RESET_EFFECT
             self.control.append(word(OP_PLACEMENT, offset & 0xFFFF, 0))
+
+    def start_at_handshake(self, data, handshake, cycles=20):
+        """CTRL write of a start whose handshake W is `handshake` clk edges after the edge R of a core
+        reset that ends at X = R + cycles.
+
+        The pin falls 2 - handshake cycles after the reg_clk edge at which the write starts, so the
+        ready rises at R + handshake - 2. For a handshake in HELD_HANDSHAKES the write starts one
+        reg_clk cycle after the pin is scheduled, its ready would rise at R + 1 or R + 2, and it is
+        held off until the reset ends. Otherwise the register domain takes the write at W, and the
+        core samples the start at W + 1 and W + 2 and acts at the first of them outside R to X: a run
+        that the reset cuts if that is before R, a run after the reset if it is after X, and a lost
+        start if there is none. A BIST start that acts is announced to the memory checks.
+        """
+        if not self.held:
+            raise ModelError("%s: core reset against a write while the stream runs" % self.name)
+        held = handshake in HELD_HANDSHAKES
+        if handshake not in BOUNDARY_HANDSHAKES and not held:
+            raise ModelError("%s: no placement at R + %d" % (self.name, handshake))
+        if cycles < 2:
+            raise ModelError("%s: a core reset pin low for %d cycles" % (self.name, cycles))
+        delay = 2 - handshake + (2 if held else 0)
+        self.control.append(word(OP_CORE_RESET_AFTER, delay | cycles << 12, 0))
+        self._hold_time(delay + cycles + 4)
+
+        if held:
+            self.wait_cycles(RESET_EFFECT)
+            self.model.core_reset()
+            self.write(ADDR_CTRL, data)
+            self.control.append(word(OP_PLACEMENT, PLACEMENT_HELD, 0))
+            return "held"
+        acting = [edge for edge in (handshake + 1, handshake + 2) if not 0 <= edge <= cycles]
+        if not acting:
+            outcome = "lost"
+        elif acting[0] < 0:
+            outcome = "cut"
+        else:
+            outcome = "after"
+        if outcome == "after":
+            self.model.core_reset()
+        response = self.model.write(ADDR_CTRL, data)
+        arg = ADDR_CTRL | response << 16
+        if data & CTRL_BIST_START and outcome != "lost":
+            arg |= ARG_BIST_START
+        self.control.append(word(OP_WRITE, arg, data))
+        self._span(AXI_SAMPLES)
+        self._hold_time(AXI_CYCLES)
+        if outcome != "after":
+            self.model.core_reset()
+        self.control.append(word(OP_PLACEMENT, (handshake - READY_AFTER_START) & 0xFFFF, 0))
+        return outcome
+
+    def read_at_handshake(self, address, handshake, cycles=20):
+        """Read whose handshake is `handshake` clk edges after the edge R of a core reset, from R
+        to R + 2. The read returns the fields as they were just before that edge, so from R + 1
+        on the core fields as the reset left them."""
+        if not self.held:
+            raise ModelError("%s: core reset against a read while the stream runs" % self.name)
+        if handshake not in (0, 1, 2):
+            raise ModelError("%s: no read placement at R + %d" % (self.name, handshake))
+        delay = 2 - handshake
+        self.control.append(word(OP_CORE_RESET_AFTER, delay | cycles << 12, 0))
+        self._hold_time(delay + cycles + 4)
+        if handshake > 0:
+            self.model.core_reset()
+        self.read(address)
+        if handshake == 0:
+            self.model.core_reset()
+        self.control.append(word(OP_PLACEMENT, PLACEMENT_READ | (handshake - READY_AFTER_START) & 0xFFFF, 0))
+
+    def poll_stuck(self, address, mask, value, cycles=STUCK_CYCLES):
+        """A host poll that the stated outcome leaves waiting for ever: every read for `cycles`
+        cycles must return `value` under `mask`, and the poll then stops."""
+        response, data = self.model.read(address)
+        if data & mask != value & mask:
+            raise ModelError("%s: the model reads %08x under %08x, not the stuck value %08x"
+                             % (self.name, data & mask, mask, value & mask))
+        self.control.append(word(OP_POLL_STUCK, address | response << 16, value & mask))
+        self.control.append(word(0, cycles, mask))
+        self._span((cycles + 1) // 2)
+        self._hold_time(cycles + AXI_CYCLES)
 
     def core_reset_in_test_mode(self, cycles):
         """Core reset with test_mode high and a STATUS read started as the pin falls.
@@ -819,6 +909,72 @@ def starts_meet_core_reset(case, start):
     case.run_to(next_block_end(case) + 600)
 
 
+def starts_at_reset_edges(case):
+    """PLAN_START and BIST_START with their handshake at each edge from R - 2 to R + 2 of a core reset,
+    both phases of R against reg_clk, and STATUS reads that complete at R + 1 and R + 2 (row MR-3
+    of the Design review, and the interface's section Starts that meet a core reset).
+
+    The loop is disabled and the stream held. Before each PLAN_START placement a planner run that
+    a core reset stopped leaves PLAN_REFUSED set from a start refused while it ran, so that the
+    placed start's clear is visible. Where the stated outcome leaves the host's poll for DONE
+    waiting for ever, the poll is followed for a bounded time in which nothing runs. Held-off starts
+    at R + 3 and R + 4 close the boundary, and short resets, which end at R + 2 or R + 3, let a late
+    start act after the reset. Planner runs that act are cut by a later reset, and BIST runs are
+    polled to BIST_DONE.
+    """
+    for handshake in BOUNDARY_HANDSHAKES:
+        case.write(ADDR_CTRL, CTRL_PLAN_START)
+        case.write(ADDR_CTRL, CTRL_PLAN_START)
+        case.read(ADDR_STATUS, PLAN_FIELDS)
+        case.core_reset(6)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+        case.start_at_handshake(CTRL_PLAN_START, handshake)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+        case.poll_stuck(ADDR_STATUS, PLAN_FIELDS, 0)
+
+    # Held off, and short resets, each run cut by a later reset
+    for handshake, cycles in ((3, 20), (1, 2), (2, 3), (1, 3)):
+        outcome = case.start_at_handshake(CTRL_PLAN_START, handshake, cycles)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+        if outcome != "lost":
+            case.wait_cycles(500)
+            case.core_reset(6)
+            case.read(ADDR_STATUS, 0xFFFFFFFF)
+        case.poll_stuck(ADDR_STATUS, PLAN_FIELDS, 0)
+
+    # BIST lost or cut at the boundary, the cut at R - W = 2 seen at the macros
+    case.stall_ignore(True)
+    for handshake in BOUNDARY_HANDSHAKES:
+        outcome = case.start_at_handshake(CTRL_BIST_START, handshake)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+        if outcome == "cut":
+            case.control.append(word(OP_BIST_CUT, -handshake, -handshake))
+        case.poll_stuck(ADDR_STATUS, BIST_FIELDS, 0)
+
+    # Held off at R + 3 and R + 4, each cut by a later reset
+    for handshake in HELD_HANDSHAKES:
+        case.start_at_handshake(CTRL_BIST_START, handshake)
+        case.read(ADDR_STATUS, BIST_FIELDS)
+        case.wait_cycles(500)
+        case.core_reset(6)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+
+    # Short resets: a start that acts after the reset runs to BIST_DONE, which the reset of a
+    # STATUS read completing at R, R + 1 or R + 2 then clears or not
+    for handshake, cycles, read_handshake in ((1, 2, 2), (2, 3, 1), (2, 2, 0)):
+        case.start_at_handshake(CTRL_BIST_START, handshake, cycles)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+        case.poll(ADDR_STATUS, STATUS_BIST_DONE, STATUS_BIST_DONE, BIST_CYCLES)
+        case.model.bist_complete()
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+        case.read_at_handshake(ADDR_STATUS, read_handshake)
+        case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.start_at_handshake(CTRL_BIST_START, 1, 3)
+    case.read(ADDR_STATUS, 0xFFFFFFFF)
+    case.poll_stuck(ADDR_STATUS, BIST_FIELDS, 0)
+    case.stall_ignore(False)
+
+
 def case_reset_reg():
     bins = plan_bins(QAM_PLAN)[:12]
     case = Case("reset_reg", LineSignal(CPD_LINES, 4, 6, 103), gaps_64msps(Random64(3)))
@@ -1010,7 +1166,7 @@ def case_reset_planner():
     The reset lands in the middle of the 32 list writes, about 45,900 cycles after
     PLAN_START for this plan. Every entry must then hold either its old value or the
     planner's, the first entry the planner's and the last the old one. A second run
-    afterwards lists the plan completely.
+    afterwards lists the plan completely. Before it, starts meet core resets at the edges around R.
     """
     plan = MIXED_PLAN
     listed, _, _ = plan_codes(plan)
@@ -1034,6 +1190,7 @@ def case_reset_planner():
         case.read_either(ADDR_LINE + 4 * index, old[index], planned[index])
     case.read_known(ADDR_LINE + 4 * (LINES - 1), old[LINES - 1])
     case.read_known(ADDR_STATUS, 0, STATUS_PLAN_BUSY | STATUS_PLAN_DONE | STATUS_COMMIT_PENDING)
+    starts_at_reset_edges(case)
 
     # A whole run after the reset
     case.write(ADDR_CTRL, CTRL_PLAN_START)
