@@ -387,7 +387,8 @@ class Case:
         held off until the reset ends. Otherwise the register domain takes the write at W, and the
         core samples the start at W + 1 and W + 2 and acts at the first of them outside R to X: a run
         that the reset cuts if that is before R, a run after the reset if it is after X, and a lost
-        start if there is none. A BIST start that acts is announced to the memory checks.
+        start if there is none. A BIST start that the core accepts and acts on is announced to the
+        memory checks.
         """
         if not self.held:
             raise ModelError("%s: core reset against a write while the stream runs" % self.name)
@@ -415,9 +416,10 @@ class Case:
             outcome = "after"
         if outcome == "after":
             self.model.core_reset()
+        bist_before = self.model.bist_busy
         response = self.model.write(ADDR_CTRL, data)
         arg = ADDR_CTRL | response << 16
-        if data & CTRL_BIST_START and outcome != "lost":
+        if self.model.bist_busy and not bist_before and outcome != "lost":
             arg |= ARG_BIST_START
         self.control.append(word(OP_WRITE, arg, data))
         self._span(AXI_SAMPLES)
