@@ -111,7 +111,8 @@ eco2-views-against-revision-b: eco2-views
 # picosecond longer.
 eco2-views-against-revision-b-fails: eco2-views
 	mkdir -p $(ECO2_COMPARE_DIR)
-	awk '/min_clock_tree_path/ { shift = 1 } shift && /values\("/ { sub(/values\("0\.7/, "values(\"0.701"); shift = 0 } { print }' \
+	awk '/min_clock_tree_path/ { shift = 1 } shift && match($$0, /values\("[0-9.]+/) { \
+	  value = substr($$0, RSTART + 8, RLENGTH - 8); $$0 = substr($$0, 1, RSTART + 7) (value + 0.001) substr($$0, RSTART + RLENGTH); shift = 0 } { print }' \
 	  $(ECO2_DIR)/views/$(DESIGN)_slow.lib > $(ECO2_COMPARE_DIR)/shifted_slow.lib
 	! cmp -s $(ECO2_DIR)/views/$(DESIGN)_slow.lib $(ECO2_COMPARE_DIR)/shifted_slow.lib
 	! python3 scripts/views_against.py $(COMPACT_DIR)/views $(ECO2_DIR)/views $(DESIGN) $(ECO2_CLOCK_TOLERANCE) \

@@ -19,6 +19,29 @@ set channel [open $build/edit/changed_nets.txt]
 set changed [split [string trim [read $channel]] "\n"]
 close $channel
 
+# Pins of the changed nets, near which clock wires keep their own outline so
+# that the pins stay reachable
+set pin_boxes {}
+set reach [ord::microns_to_dbu $eco2_pin_reach]
+foreach name $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+
+proc near_pin {x1 y1 x2 y2} {
+  global pin_boxes
+  foreach box $pin_boxes {
+    lassign $box lx ly ux uy
+    if {$x1 < $ux && $x2 > $lx && $y1 < $uy && $y2 > $ly} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Held nets
 set held 0
 set shape [odb::dbShape]
@@ -46,11 +69,16 @@ foreach net [$block getNets] {
       } else {
         # A special wire needs an even width, so an odd patch grows by one
         # unit, which only widens the obstacle. Clock wires grow by a
-        # clearance, which keeps new wires from coupling to the trees.
-        set x1 [expr {[$shape xMin] - $clearance}]
-        set y1 [expr {[$shape yMin] - $clearance}]
-        set x2 [expr {[$shape xMax] + $clearance}]
-        set y2 [expr {[$shape yMax] + $clearance}]
+        # clearance, which keeps new wires from coupling to the trees, but
+        # not beside the pins that the new wires must reach.
+        set grow $clearance
+        if {$grow && [near_pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set grow 0
+        }
+        set x1 [expr {[$shape xMin] - $grow}]
+        set y1 [expr {[$shape yMin] - $grow}]
+        set x2 [expr {[$shape xMax] + $grow}]
+        set y2 [expr {[$shape yMax] + $grow}]
         if {($x2 - $x1) % 2} {
           incr x2
         }

@@ -10,4 +10,5 @@ set eco2_held_layers {Metal4 Metal5 TopMetal1}
 # New wires keep this far from the clock trees' wires, beyond the minimum
 # spacing, so that their coupling leaves the clock arcs of the hand-off model
 # as they were.
-set eco2_clock_clearance 0.25
+set eco2_clock_clearance 0.6
+set eco2_pin_reach 2.0

@@ -83,8 +83,11 @@ def main():
             for old, new in zip(before_lines, after_lines):
                 for a, b in zip(number.findall(old), number.findall(new)):
                     largest = max(largest, abs(float(a) - float(b)))
-        verdict = "within" if largest <= tolerance else "over"
-        if largest > tolerance:
+        # The models print five decimals, so a difference of exactly the
+        # tolerance reads a little over it in floating point.
+        within = largest <= tolerance * (1 + 1e-6)
+        verdict = "within" if within else "over"
+        if not within:
             failed = True
         print(f"clock arcs {corner}: {', '.join(sorted(before_groups))}, largest difference "
               f"{largest * 1000:.3f} ps, {verdict} {tolerance * 1000:.1f} ps")
