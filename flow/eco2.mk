@@ -154,7 +154,8 @@ eco2-early: $(ECO2_SYNTH)
 # ECO used in a colour of their own
 .PHONY: eco2-spare-picture
 eco2-spare-picture: $(ECO2_FINAL) $(ECO2_EDIT)
-	awk '$$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' $(ECO2_DIR)/final/$(DESIGN).def > $(ECO2_DIR)/final/spares.txt
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' \
+	  $(ECO2_DIR)/final/$(DESIGN).def > $(ECO2_DIR)/final/spares.txt
 	awk '{ print $$3 }' $(ECO2_DIR)/edit/spares_used.rpt > $(ECO2_DIR)/final/spares_used.txt
 	DEF=$(ECO2_DIR)/final/$(DESIGN).def PNG=$(ECO2_DIR)/final/spares.png HIGHLIGHT=$(ECO2_DIR)/final/spares.txt \
 	  HIGHLIGHT_MORE=$(ECO2_DIR)/final/spares_used.txt WIDTH=800 QT_QPA_PLATFORM=offscreen \

@@ -36,6 +36,21 @@ lines = [
     "     - Free",
     "     - Used by release 2.2",
 ]
+regions = {
+    "southwest": "southwest group",
+    "open": "outside the regions",
+}
+
+
+def region_name(name):
+    if name in regions:
+        return regions[name]
+    if name.startswith("lane"):
+        return f"lane {name[4:]} quadrant"
+    unit, bank = re.match(r"u_(fold|comb)_g_bank(\d)_u_sram", name).groups()
+    return f"{'fold' if unit == 'fold' else 'synthesis'} bank {bank} wrapper strip"
+
+
 total = 0
 free_total = 0
 for name, region, x, y, cells, flops in groups:
@@ -46,7 +61,7 @@ for name, region, x, y, cells, flops in groups:
     free_total += free
     lines += [
         f"   * - {name.split('_')[1]}",
-        f"     - {region}",
+        f"     - {region_name(region)}",
         f"     - {float(x):.0f}, {float(y):.0f}",
         f"     - {cells}",
         f"     - {free}",
