@@ -76,7 +76,8 @@ proc driven_by {net cell_pattern} {
 
 # Every net whose pins change is routed again in Metal1 to Metal3 alone, so a
 # signal is taken from a net whose present wiring keeps off the held layers:
-# the net itself, or else the nearest copy of it behind buffers.
+# the net itself, or else the nearest copy of it behind buffers or pairs of
+# inverters.
 proc held_layers {net} {
   global eco2_held_layers
   set wire [$net getWire]
@@ -103,15 +104,34 @@ proc held_layers {net} {
   lsort -unique $layers
 }
 
-proc buffered_copies {net} {
-  set copies [list $net]
+proc buffered_copies {net {inverted 0}} {
+  set copies {}
+  if {!$inverted} {
+    lappend copies $net
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend copies {*}[buffered_copies [[$inst findITerm X] getNet]]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      lappend copies {*}[buffered_copies [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend copies {*}[buffered_copies [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     }
   }
   return $copies
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 proc routable_copy {net near} {
@@ -119,7 +139,7 @@ proc routable_copy {net near} {
   set best ""
   set best_distance 1e18
   foreach copy [buffered_copies $net] {
-    if {[llength [held_layers $copy]]} {
+    if {[llength [held_layers $copy]] || [load_count $copy] >= $::max_fanout} {
       continue
     }
     foreach iterm [$copy getITerms] {
@@ -139,29 +159,64 @@ proc routable_copy {net near} {
   return $best
 }
 
+# A reset is taken from a leaf of its tree that has room for one more load
+# within the fanout limit.
+proc reset_leaf {root near} {
+  global max_fanout
+  set candidates {}
+  foreach copy [buffered_copies $root] {
+    if {[load_count $copy] < $max_fanout} {
+      lappend candidates $copy
+    }
+  }
+  set best ""
+  set best_distance 1e18
+  lassign [[find_inst $near] getLocation] x y
+  foreach copy $candidates {
+    if {[llength [held_layers $copy]]} {
+      continue
+    }
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco2: no leaf of [$root getName] has room for a load"
+  }
+  return $best
+}
+
 set rdata13 {u_regs.s_axil_rdata[13]$_DFFE_PP0P_}
 set rdata0 {u_regs.s_axil_rdata[0]$_DFFE_PP0P_}
 set target1 {u_regs.read_target[1]$_DFFE_PP0P_}
 set signals [dict create \
-  core_rst_n [driven_by [reset_tree_net u_core_reset] sg13g2_mux2_*] \
+  core_rst_n [reset_leaf [driven_by [reset_tree_net u_core_reset] sg13g2_mux2_*] spare_27_inv_a] \
   ctrl_write [driven_by [pin_net _72560_ X] sg13g2_and2_*] \
-  wdata5 [port_input {s_axil_wdata[5]}] \
-  wstrb0 [routable_copy [port_input {s_axil_wstrb[0]}] spare_25_nand2] \
+  wdata5 [routable_copy [port_input {s_axil_wdata[5]}] spare_27_and2] \
+  wstrb0 [routable_copy [port_input {s_axil_wstrb[0]}] spare_27_nand2] \
   read_fire_n [driven_by [pin_net _38563_ A] sg13g2_nand2_*] \
   read_status [driven_by [pin_net _41692_ X] sg13g2_and2_*] \
   target_id_or_config [driven_by [pin_net _38815_ Y] sg13g2_nor2_*] \
   target1_next [pin_net $target1 D] \
-  target1_copy [pin_net spare_27_flop_reg_clk Q] \
+  target1_copy [pin_net spare_25_flop_reg_clk Q] \
   rdata13_hold [driven_by [pin_net $rdata13 D] sg13g2_and2_*] \
   rdata0_read [driven_by [pin_net $rdata0 D] sg13g2_o21ai_*] \
-  seen [pin_net spare_25_flop_reg_clk Q]]
+  seen [pin_net spare_27_flop_reg_clk Q]]
 
 # Mapping onto the spares
-# Group 25 stands beside the register port's control logic and holds the
-# CORE_RESET_SEEN flag with its set and clear, and STATUS bit 13. Group 27
-# holds the ID's new bit 0. Its flop copies read_target[1], whose own wiring
-# climbs to Metal4 and Metal5, and its other read-target decodes come from a
-# NOR of bits 0 and 2 that already exists. Each row is a cell, then its pins,
+# Group 25 stands beside the register port's read data registers and holds
+# the ID's new bit 0. Its flop copies read_target[1], whose own wiring climbs
+# to Metal5, and its other read-target decode comes from an existing NOR of
+# bits 0 and 2. Group 27, one grid step north, holds the CORE_RESET_SEEN flag
+# with its set and clear, and STATUS bit 13, whose multiplexer in group 25
+# lies under another net's Metal2 wire. Each row is a cell, then its pins,
 # each with the signal it takes or, for an output, the new net it drives
 # (name ending in a colon).
 #   core_in_reset = !core_rst_n
@@ -169,18 +224,18 @@ set signals [dict create \
 #   rdata13_next  = read_status ? (seen | core_in_reset) : rdata13_hold
 #   rdata0_next   = rdata0_read | (!read_fire_n & !target1_copy & target_id_or_config)
 set mapping {
-  spare_25_inv_a         {A core_rst_n Y core_in_reset:}
-  spare_25_and2          {A ctrl_write B wdata5 X clear_write:}
-  spare_25_nand2         {A clear_write B wstrb0 Y clear_n:}
-  spare_25_a21oi         {A1 seen A2 clear_n B1 core_in_reset Y seen_next_n:}
-  spare_25_inv_b         {A seen_next_n Y seen_next:}
-  spare_25_flop_reg_clk  {D seen_next}
-  spare_25_or2           {A seen B core_in_reset X status_seen:}
+  spare_27_inv_a         {A core_rst_n Y core_in_reset:}
+  spare_27_and2          {A ctrl_write B wdata5 X clear_write:}
+  spare_27_nand2         {A clear_write B wstrb0 Y clear_n:}
+  spare_27_a21oi         {A1 seen A2 clear_n B1 core_in_reset Y seen_next_n:}
+  spare_27_inv_b         {A seen_next_n Y seen_next:}
+  spare_27_flop_reg_clk  {D seen_next}
+  spare_27_or2           {A seen B core_in_reset X status_seen:}
   spare_27_mux2          {A0 rdata13_hold A1 status_seen S read_status X rdata13_next:}
-  spare_27_flop_reg_clk  {D target1_next}
-  spare_27_nor2          {A read_fire_n B target1_copy Y read_low_target:}
-  spare_27_and2          {A read_low_target B target_id_or_config X id_bit0:}
-  spare_27_or2           {A rdata0_read B id_bit0 X rdata0_next:}
+  spare_25_flop_reg_clk  {D target1_next}
+  spare_25_nor2          {A read_fire_n B target1_copy Y read_low_target:}
+  spare_25_and2          {A read_low_target B target_id_or_config X id_bit0:}
+  spare_25_or2           {A rdata0_read B id_bit0 X rdata0_next:}
 }
 lappend mapping $rdata13 {D rdata13_next} $rdata0 {D rdata0_next}
 
@@ -194,8 +249,8 @@ foreach {name pins} $mapping {
   }
 }
 
-# The spares are untouchable for the flow's repair steps, and only for the
-# time of their new connections are they released.
+# The spares and the reset trees' nets are untouchable for the flow's repair
+# steps, and only for the time of their new connections are they released.
 set changed {}
 foreach {name pins} $mapping {
   set inst [find_inst $name]
@@ -209,7 +264,10 @@ foreach {name pins} $mapping {
       lappend changed $old
     }
     lappend changed $new
+    set held_net [$new isDoNotTouch]
+    $new setDoNotTouch 0
     $iterm connect $new
+    $new setDoNotTouch $held_net
   }
   $inst setDoNotTouch $untouchable
 }

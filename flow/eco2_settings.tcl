@@ -12,3 +12,7 @@ set eco2_held_layers {Metal4 Metal5 TopMetal1}
 # as they were.
 set eco2_clock_clearance 0.6
 set eco2_pin_reach 2.0
+
+# Largest fanout that a new load may take on a routed net, the Liberty limit
+# of the cells
+set max_fanout 8
