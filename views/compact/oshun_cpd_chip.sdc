@@ -10,7 +10,7 @@
 #   set oshun_corner slow
 
 # Mean clock arrival at the registers of a copy after its clock pin, in ns
-set oshun_insertion {slow {clk 1.522 reg_clk 1.695} fast {clk 0.698 reg_clk 0.724}}
+set oshun_insertion {slow {clk 1.721 reg_clk 1.868} fast {clk 0.769 reg_clk 0.800}}
 set oshun_clk_insertion [dict get $oshun_insertion $oshun_corner clk]
 set oshun_reg_clk_insertion [dict get $oshun_insertion $oshun_corner reg_clk]
 
