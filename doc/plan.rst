@@ -423,10 +423,11 @@ The change in RTL is a second patch, applied after the release 1.2 patch to
 flop, its next state core_in_reset | (core_reset_seen & !clear), the decode of
 bit 5 beside that of CLIP_CLEAR, an OR into bit 13 of the read multiplexer and
 the changed ID. The patched RTL is resynthesised as the reference of the
-equivalence proof. The fix is then mapped by hand onto a spare scan flop of
-the register domain and onto spare gates and tie cells of the southwest
-group, and only wiring changes. The spare flop keeps its place on its
-register-domain chain, so the chains of revision B stand.
+equivalence proof. The fix is then mapped by hand onto spare scan flops of
+the register domain, one for the flag and one for a copy of read_target[1],
+and onto spare gates and tie cells of the southwest group, and only wiring
+changes (see `Metal-only ECO`_). The spare flops keep their places on their
+register-domain chains, so the chains of revision B stand.
 
 Memory BIST
 ===========
@@ -1427,6 +1428,111 @@ on the derived floorplan. The trials and their congestion maps are in the
 run record of the compact derivative, and the figures in the table of that
 record are those of the accepted layout.
 
+Spare cells
+-----------
+
+Revision B carries spare cells, so that a later fix can be made in metal
+alone and the base masks stay as they are. The place stage inserts them after
+global placement (flow/spares.tcl, with the settings in
+flow/compact_settings.tcl). They stand in groups, each a cluster 30 um wide
+whose cells are placed FIRM on legal sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - Cell
+     - Per group
+     - Connection
+   * - inverter (inv_1)
+     - 2
+     - inputs tied, output open
+   * - nand2_1, nor2_1, and2_1, or2_1, a21oi_1, mux2_1, xor2_1
+     - 1 each
+     - inputs tied, output open
+   * - antenna diode (antennanp)
+     - 1
+     - unconnected
+   * - tie-low (tielo), tie-high (tiehi)
+     - 2 and 1
+     - drive the tied inputs of the group, each tie net within the fanout
+       limit of 8
+   * - scan flop (sdfrbpq_1) on clk
+     - 1
+     - as below
+   * - scan flop (sdfrbpq_1) on reg_clk
+     - 1, in the southwest group only
+     - as below
+
+A group thus has 14 cells, or 15 in the southwest group. The gates and tie
+cells are dont_touch, so that no later stage removes or resizes them.
+
+Groups stand on a grid with a pitch of 210 um over the standard-cell area and
+180 um over the southwest group. The southwest group holds the register port,
+the planner and the BIST controller, where a fix of the register map or of a
+start will land, so it gets the finer grid, and only its groups carry a
+reg_clk flop. One more group stands in the middle of each macro's wrapper
+strip. A grid point within 15 um of a macro gets no group. Nor does any point
+in the box x, y = 300 to 510 um, east of the southwest group, which was the
+global-route hot spot of release 2.0 (first-pass overflow at x = 302 to
+504 um and y = 302 to 504 um), because a group adds ties and pins to its
+crowded vertical tracks. In revision B's global route the first pass
+overflowed by 37 tracks in those tiles, against 64 in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Region
+     - Groups
+     - Note
+   * - southwest
+     - 10
+     - 180 um grid, a reg_clk flop in each
+   * - lane 0 and lane 2
+     - 4 each
+     -
+   * - lane 1 and lane 3
+     - 6 each
+     -
+   * - wrapper strips
+     - 1 each, 4 in all
+     - in the middle of the strip
+   * - outside the regions
+     - 4
+     - the stream pocket west of the synthesis banks, two above the
+       southwest group, one east of the fold row
+   * - total
+     - 38
+     -
+
+The place stage's spare report gives 542 spare cells, 1.11% of the 48,820
+placed cells, and 7,323 um2, 0.90% of the 813,722 um2 of placed cell area.
+The starting utilization of 60% is taken from the netlist and does not
+change. The final stage's area report gives a design area of 1,101,083 um2,
+65.8% of the 1,674,500 um2 core, against 1,093,760 um2 (65.3%) without the
+spares. At the typical corner the spares leak 82.7 nW of the 15.47 uW
+leakage of the standard cells (0.53%), from the kit's typical Liberty.
+
+Spare flops
+-----------
+
+A spare flop is a scan flop like every other, so the scan checks and the
+chain balance count it. Of the 48, 38 are on clk and 10 on reg_clk. Each has
+its CLK pin on its domain's clock net, and the clock tree is built to it.
+RESET_B takes the domain's reset, SCE takes scan_en and D is tied low. The
+place stage builds the reset and scan-enable fanout trees again over all
+their sinks, and links each spare flop into the chain of its own clock next
+to the nearest flop on that chain. The place stage's chain report then gives
+six clk chains of 854 to 861 flops and two reg_clk chains of 638 and 641, the
+longest 7.2% over the mean, within the 10% target of `Clocks, resets and
+modes`_.
+
+A later metal-only change uses a spare by moving its inputs from the tie nets
+to the signals it needs and by wiring its output. Only connections change. A
+spare flop that is put to use changes only its D, and keeps its clock, reset,
+scan enable and place on its chain, so the chains of revision B stand.
+
 Grid, clock and views
 ---------------------
 
@@ -1441,4 +1547,43 @@ The derivative's views are built by make in its build folder. They are the
 filled GDS, the LEF with pin windows and antenna data, the Liberty models at
 the slow and fast corners, the netlist, the SPEF, the chip's SDC and the pin
 list. The text views among them (the LEF, both Liberty models, the SDC and the
-pin list) are committed in views/compact/, and the rest are built only.
+pin list) are committed in views/compact/, and the rest are built only. From
+release 2.2 they are built from the final database of
+``oshun_cpd_compact_eco2``.
+
+Metal-only ECO
+--------------
+
+An ECO on revision B changes wires, vias and metal fill only. No cell is
+added, moved, removed or resized. The change is mapped by hand onto spare
+cells and existing nets, and only the nets whose pins change are routed
+again. Each of them is routed alone in Metal1 to Metal3, in a scratch copy of
+the database where every other net is held as special wiring, and its wiring
+is then spliced into the edited database. In the scratch copy the clock wires
+are held 0.6 um wider, except within 2 um of the changed pins, to keep the
+new wires' coupling off the clock trees. Metal4, Metal5, TopMetal1 and the
+vias above Metal3 never change, so the clock trunks and the grid stay those
+of revision B.
+
+The old wiring of a changed net is removed, and its new wiring stays below
+Metal4, so a net whose existing wiring reaches Metal4 or above cannot be
+wired again. The edit stage checks every changed net for this. Such a signal
+is taken from a copy of it whose wiring stays low, or the register that
+drives it is copied into a spare flop. The ECO of release 2.2 copies
+read_target[1], whose own wiring climbs to Metal5, into a spare reg_clk flop.
+A copied register can power up apart from its original, so the equivalence
+of such an ECO is proved once the resets have acted.
+
+Antennas are repaired with the groups' unconnected diodes or with layer jumps
+within Metal1 to Metal3, never with a new cell. Metal fill is drawn again on
+Metal1 to Metal3 only, and every other layer keeps revision B's fill. The
+project's per-layer comparison of the two GDS then lists the masks that
+changed.
+
+The ECO of release 2.2 uses 12 spares in groups 25 and 27 of the southwest
+group and routes 27 nets again. It has no router violation on those nets, no
+DRC and no antenna violation, so no diode was needed, and the timing in the
+flow's final report is that of revision B (setup +0.878 ns at the slow
+corner, hold +0.300 ns slow and +0.130 ns fast). The per-layer comparison
+finds Metal1, Via1, Metal2, Via2 and Metal3 changed, drawing and fill, and
+the base layers and Metal4 upward equal.
