@@ -14,9 +14,97 @@ specification*.
 Figures on this page come from the release sign-off run named in the README,
 and from ``make eco-views`` on the same final database of release 1.2, unless
 a sentence names another source. Release 2.0 adds a second layout of the same
-design, the compact derivative, described in the next section, whose figures
-come from the release 2.0 record run and ``make compact-views`` on its final
-database.
+design, the compact derivative, whose figures come from the release 2.0 record
+run and ``make compact-views`` on its final database. Release 2.2 replaces
+that layout with one built from the level ``oshun_cpd_compact_eco2``. Its
+section names the report or check behind each of its figures, since its
+record run has not yet been made.
+
+Compact derivative, release 2.2
+===============================
+
+The chip should take the layout of release 2.2. It is revision B of the
+compact derivative, which lays out the release 1.2 design again with spare
+cells, with the fix of MR-3 made on its routed database in metal alone as the
+level ``oshun_cpd_compact_eco2``. Its views replace those of release 2.0 in
+views/compact/, under the same file names, and ``make eco2-views`` builds
+the GDS, netlists and SPEF in build/eco2/views/. The cell keeps the name
+oshun_cpd. ID reads 0x4F530003, while revision B and the release 2.0 layout
+read 0x4F530002.
+
+Registers
+---------
+
+The fix adds two bits to the register map. STATUS bit 13 (CORE_RESET_SEEN)
+reads 1 while the core is in reset and after every core reset until the host
+clears it, which it does by writing 1 to CTRL bit 5 (CORE_RESET_SEEN_CLEAR).
+With them a host that starts the planner or BIST and polls STATUS never waits
+for ever, wherever a core reset meets the start. The host runs this loop,
+which *oshun-cpd ports and registers*, section Starts that meet a core reset,
+gives in full with the outcome of every placement of the start against the
+reset:
+
+#. Write CTRL with PLAN_START or BIST_START and CORE_RESET_SEEN_CLEAR in one
+   write.
+#. Read STATUS until REFUSED, DONE or CORE_RESET_SEEN reads 1, checked in
+   that order.
+#. After CORE_RESET_SEEN, write CTRL with CORE_RESET_SEEN_CLEAR alone, which
+   the port holds off until the core has left reset, and read STATUS once.
+   If BUSY or DONE reads 1, the start reached the core after the reset and
+   the host goes back to step 2. Otherwise it goes back to step 1.
+
+Layout
+------
+
+The pins, the outline, the TopMetal1 supply straps, the port budgets, the
+0.1 ns clock alignment and the fill rules are those of the release 2.0
+layout in the next section. The LEF equals revision B's apart from the order
+of its supply pins. Revision B was placed again and its clock trees built
+again around the spare cells, so the chip balances its tree to the mean
+insertion that the chip SDC of these views states, not to the release 2.0
+figures in the next section. The ECO keeps revision B's trees, and the clock
+arcs of the hand-off Liberty models equal revision B's within 0.1 ps. The
+ECO level's integration check with two copies passed.
+
+The scan chains hold the spare flops, so their lengths differ from those of
+`Scan`_ (the place stage's chain report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 5
+     - clk
+     - 861, 858, 857, 854, 857 and 861
+   * - 6 and 7
+     - reg_clk
+     - 638 and 641
+
+Spare cells
+-----------
+
+Revision B holds 38 groups of spare cells for later ECOs made in metal alone,
+542 cells in all (the place stage's spare report). A spare is named
+spare_NN_kind after its group NN and its kind, for example spare_25_nand2.
+Each group holds two inverters (inv_a and inv_b), one each of nand2, nor2,
+and2, or2, a21oi, mux2 and xor2, an unconnected antenna diode (diode), two
+tie-low cells and a tie-high cell (tie_low_a, tie_low_b and tie_high) that
+hold every spare input, and a scan flop on clk (flop_clk). Groups in the
+southwest group also hold a scan flop on reg_clk (flop_reg_clk). Gate outputs
+are open, and every spare flop is on a chain of its own clock with D tied
+low. The table gives each group's region, its centre in um from the lower
+left corner of the die, its cells and the gates and flops still free. Its
+last column lists the 12 spares that release 2.2 used for the fix of MR-3.
+
+.. include:: spare_groups.rst
+
+A later ECO must route only in Metal1 to Metal3, so that the masks of Metal4
+and above stay those of revision B, and repair antennas with the groups'
+diodes or with layer jumps. The method is given in *oshun-cpd
+specification*, section Metal-only ECO.
 
 Compact derivative (release 2.0)
 ================================
@@ -25,9 +113,10 @@ Release 2.0 adds a second layout of the release 1.2 design, the compact
 derivative ``oshun_cpd_compact``, for a chip that needs the area back. The
 register map, the function, the ports and their budgets, the clocks and the
 scan chains' count equal release 1.2's, and the cell keeps the name
-oshun_cpd, so a chip uses either layout but not both. Its views are in
-views/compact/ with the same file names, and ``make compact-views`` builds
-the GDS, netlists and SPEF in build/compact/views/.
+oshun_cpd, so a chip uses either layout but not both. Its views were in
+views/compact/ with the same file names until release 2.2 replaced them, and
+``make compact-views`` now builds revision B's GDS, netlists and SPEF in
+build/compact/views/.
 
 .. list-table::
    :header-rows: 1
