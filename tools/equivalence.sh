@@ -40,18 +40,6 @@ cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libraries[@]}")
 sed "s|@LIBERTY@|${liberty%, }|" tools/equivalence.yaml > "$work/job.yaml"
 
-# A netlist with a copied register may power up with the copy apart from its
-# original, which no state of the RTL matches, so EQUIV_MODE=reset compares
-# both designs from the reset named in EQUIV_RESET (as "rst_n: 0").
-if [ -n "${EQUIV_MODE:-}" ]; then
-  sed -i "s|^mode: .*|mode: $EQUIV_MODE|" "$work/job.yaml"
-  grep -q "^mode: $EQUIV_MODE$" "$work/job.yaml"
-fi
-if [ -n "${EQUIV_RESET:-}" ]; then
-  echo "reset: {$EQUIV_RESET}" >> "$work/job.yaml"
-  echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> "$work/job.yaml"
-fi
-
 cd "$work"
 start=$SECONDS
 status=0
