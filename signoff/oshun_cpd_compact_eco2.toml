@@ -139,3 +139,14 @@ built = "build/eco2/views/oshun_cpd_chip.sdc"
 [[rebuilt]]
 committed = "views/compact/oshun_cpd_pins.rst"
 built = "build/eco2/views/oshun_cpd_pins.rst"
+
+# A clear of CORE_RESET_SEEN that wins over a core reset in the same cycle
+# must fail the bench. The fault edits the fix's RTL patch, so the patched
+# copy is made again, and its cases are named as needed, since the sign-off's
+# copy of a large project leaves out built files of over 1 MB.
+[[fault]]
+name = "eco2_clear_wins"
+patch = "tests/faults/eco2_clear_wins.patch"
+build = "make eco2-src"
+fails = "bench"
+needs = ["build/eco2/src/tests/cases/*"]
