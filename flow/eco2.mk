@@ -91,7 +91,7 @@ $(ECO2_FINAL): $(ECO2_ROUTE) $(ECO2_SRC)/patched
 
 # GDS, views and power of the ECO level through the frozen flow's rules, with
 # the fill of the changed layers alone drawn again
-eco2-gds eco2-views eco2-power: eco2-%: $(ECO2_FINAL) $(ECO2_SRC)/patched
+eco2-gds eco2-views eco2-power eco2-picture-final: eco2-%: $(ECO2_FINAL) $(ECO2_SRC)/patched
 	$(ECO2_MAKE) $*
 
 # Hand-off views against revision B's: the abstract pin by pin, and the arcs
@@ -160,5 +160,5 @@ eco2-spare-picture: $(ECO2_FINAL) $(ECO2_EDIT)
 	  $(ECO2_DIR)/final/$(DESIGN).def > $(ECO2_DIR)/final/spares.txt
 	awk '{ print $$3 }' $(ECO2_DIR)/edit/spares_used.rpt > $(ECO2_DIR)/final/spares_used.txt
 	DEF=$(ECO2_DIR)/final/$(DESIGN).def PNG=$(ECO2_DIR)/final/spares.png HIGHLIGHT=$(ECO2_DIR)/final/spares.txt \
-	  HIGHLIGHT_MORE=$(ECO2_DIR)/final/spares_used.txt WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  HIGHLIGHT_MORE=$(ECO2_DIR)/final/spares_used.txt WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/picture.tcl > $(ECO2_DIR)/final/picture_spares.log 2>&1
