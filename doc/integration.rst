@@ -61,8 +61,9 @@ The pins, the outline, the TopMetal1 supply straps, the port budgets, the
 layout in the next section. The LEF equals revision B's apart from the order
 of its supply pins. Revision B was placed again and its clock trees built
 again around the spare cells, so the chip balances its tree to the mean
-insertion that the chip SDC of these views states, not to the release 2.0
-figures in the next section. The ECO keeps revision B's trees, and the clock
+insertion that the chip SDC of these views states (clk 1.721 ns and reg_clk
+1.868 ns at the slow corner, 0.769 ns and 0.800 ns at the fast corner), not
+to the release 2.0 figures in the next section. The ECO keeps revision B's trees, and the clock
 arcs of the hand-off Liberty models equal revision B's within 0.1 ps. The
 ECO level's integration check with two copies passed.
 

@@ -1571,8 +1571,10 @@ wired again. The edit stage checks every changed net for this. Such a signal
 is taken from a copy of it whose wiring stays low, or the register that
 drives it is copied into a spare flop. The ECO of release 2.2 copies
 read_target[1], whose own wiring climbs to Metal5, into a spare reg_clk flop.
-A copied register can power up apart from its original, so the equivalence
-of such an ECO is proved once the resets have acted.
+A copied register can power up apart from its original and has no single
+partner in the RTL. The sign-off's equiv check, which compares the designs
+from matching start states, proves such an ECO equal to the resynthesised
+RTL, while the project's own proof stayed undecided on it.
 
 Antennas are repaired with the groups' unconnected diodes or with layer jumps
 within Metal1 to Metal3, never with a new cell. Metal fill is drawn again on
