@@ -305,10 +305,11 @@ second review.
      - passed at the three levels: the starts before and at R are lost as
        stated, PLAN_DONE reads 0 after them, and the held-off starts run to
        PLAN_DONE and BIST_DONE with the residual bit-exact. At
-       oshun_cpd_compact_eco2 closed on the RTL, gate level in the release
-       2.2 record run: the reset_planner run placed the handshake at each
-       edge from R - 2 to R + 2 at both phases and ran the poll loop to its
-       end, and all 12 bench runs passed on the patched RTL.
+       oshun_cpd_compact_eco2 closed: the reset_planner run placed the
+       handshake at each edge from R - 2 to R + 2 at both phases and ran the
+       poll loop to its end, and all 12 bench runs passed on the patched RTL
+       and, in the release 2.2 record run, on the resynthesized and ECO
+       netlists.
    * - CR-1
      - The requirements fix the outline at 46% starting utilization, and the
        derivative's plan kept the same limits with an outline at about 60%.
@@ -472,10 +473,10 @@ review of that change showed with a concrete case.
        reset, and none is added.
      - the handshake at each clk edge from R - 2 to R + 2 at both phases of
        R, on the patched RTL and the ECO netlist
-     - closed on the RTL, gate level in the release 2.2 record run: the
-       reset_planner run at oshun_cpd_compact_eco2 placed the handshake at
-       each edge from R - 2 to R + 2 at both phases of R and ran the poll
-       loop to its end, and all 12 bench runs passed on the patched RTL
+     - closed: the reset_planner run at oshun_cpd_compact_eco2 placed the
+       handshake at each edge from R - 2 to R + 2 at both phases of R and ran
+       the poll loop to its end, and all 12 bench runs passed on the patched
+       RTL and, in the release 2.2 record run, on the ECO netlist
    * - SR-2
      - A STATUS read whose ready rose at R (R even) completes at R + 2 with
        the values from just before that edge. The core fields read 0, the
@@ -487,9 +488,9 @@ review of that change showed with a concrete case.
        of the flag wins over a clear at the same edge.
      - STATUS reads placed to complete at R + 1 (R odd) and R + 2 (R even)
        in the same cases
-     - closed on the RTL, gate level in the release 2.2 record run: the
-       STATUS reads completing at R + 1 and R + 2 in the reset_planner run
-       passed, with all 12 bench runs, on the patched RTL
+     - closed: the STATUS reads completing at R + 1 and R + 2 in the
+       reset_planner run passed, with all 12 bench runs, on the patched RTL
+       and, in the release 2.2 record run, on the ECO netlist
    * - SR-3
      - The project's scan shift check counts every reset flop of the
        netlist against the flops on chains. The 42 to 84 spare flops, left
@@ -519,8 +520,8 @@ review of that change showed with a concrete case.
        table
      - closed: the ECO's wires have no antenna violation, so no diode was
        used, and every group keeps its own. The per-layer comparison finds
-       the base layers unchanged, and [frozen] is checked in the release 2.2
-       record run
+       the base layers unchanged, and base_layers in [frozen] passed in the
+       release 2.2 record run
    * - SR-5
      - The full detailed route of the release 1.2 ECO rerouted 1,552 nets
        for 962 that it touched and moved reg_clk arrivals by about 13 ps, and
@@ -537,5 +538,6 @@ review of that change showed with a concrete case.
        comparison of the ECO level's Liberty clock arcs with revision B's
      - closed: the 27 changed nets were routed alone in Metal1 to Metal3,
        the project's per-layer comparison finds Metal4 upward unchanged, and
-       the ECO level's clock arcs lie within 0.1 ps of revision B's.
-       [frozen] is checked in the release 2.2 record run
+       the ECO level's clock arcs lie within 0.1 ps of revision B's. layers
+       and clock_tree in [frozen] passed with 0 changes in the release 2.2
+       record run

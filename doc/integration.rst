@@ -16,9 +16,9 @@ and from ``make eco-views`` on the same final database of release 1.2, unless
 a sentence names another source. Release 2.0 adds a second layout of the same
 design, the compact derivative, whose figures come from the release 2.0 record
 run and ``make compact-views`` on its final database. Release 2.2 replaces
-that layout with one built from the level ``oshun_cpd_compact_eco2``. Its
-section names the report or check behind each of its figures, since its
-record run has not yet been made.
+that layout with one built from the level ``oshun_cpd_compact_eco2``, whose
+figures come from the release 2.2 record run and ``make eco2-views`` on its
+final database, or from the report or check that a sentence names.
 
 Compact derivative, release 2.2
 ===============================

@@ -183,3 +183,23 @@ a figure that the run did not produce.
      - 0
      - 0
      - 850,235 (compact)
+   * - r16_spares_metal_eco, revision B (spare cells)
+     - 561d107
+     - whole sign-off of oshun_cpd_compact with 542 spare cells
+     - +0.836
+     - 0.000
+     - +0.088
+     - 4,316 first pass, 1 at the end
+     - 0
+     - 860,407
+   * - r16_spares_metal_eco
+     - 561d107
+     - whole sign-off of all four levels and release runs of each; MR-3
+       fixed at oshun_cpd_compact_eco2 as a metal-only ECO on revision B (27
+       nets routed again, Metal1 to Metal3)
+     - +0.836 (ECO 2), +0.703 (ECO)
+     - 0.000
+     - +0.088
+     - -
+     - 0
+     - 860,407 (ECO 2)

@@ -15,18 +15,32 @@ oshun_cpd,timed_endpoints,39414
 oshun_cpd,wire_length_um,2.85526e+06
 oshun_cpd_compact,bench_stall_cycles,0
 oshun_cpd_compact,bench_update_cycles,4168
-oshun_cpd_compact,cell_area_um2,850235
+oshun_cpd_compact,cell_area_um2,860407
 oshun_cpd_compact,core_area_um2,1.6745e+06
 oshun_cpd_compact,die_area_um2,1.75576e+06
 oshun_cpd_compact,excepted_endpoints,0
 oshun_cpd_compact,exceptions,3
-oshun_cpd_compact,hold_slack_ns,0.119252
+oshun_cpd_compact,hold_slack_ns,0.088283
 oshun_cpd_compact,period_ns,7.518
-oshun_cpd_compact,power_mw,35.9447
-oshun_cpd_compact,setup_slack_ns,0.837889
+oshun_cpd_compact,power_mw,36.9181
+oshun_cpd_compact,setup_slack_ns,0.835953
 oshun_cpd_compact,synth_cells,43277
-oshun_cpd_compact,timed_endpoints,39444
-oshun_cpd_compact,wire_length_um,2.77724e+06
+oshun_cpd_compact,timed_endpoints,39636
+oshun_cpd_compact,wire_length_um,2.64141e+06
+oshun_cpd_compact_eco2,bench_stall_cycles,0
+oshun_cpd_compact_eco2,bench_update_cycles,4168
+oshun_cpd_compact_eco2,cell_area_um2,860407
+oshun_cpd_compact_eco2,core_area_um2,1.6745e+06
+oshun_cpd_compact_eco2,die_area_um2,1.75576e+06
+oshun_cpd_compact_eco2,excepted_endpoints,0
+oshun_cpd_compact_eco2,exceptions,3
+oshun_cpd_compact_eco2,hold_slack_ns,0.088283
+oshun_cpd_compact_eco2,period_ns,7.518
+oshun_cpd_compact_eco2,power_mw,36.9182
+oshun_cpd_compact_eco2,setup_slack_ns,0.835953
+oshun_cpd_compact_eco2,synth_cells,43524
+oshun_cpd_compact_eco2,timed_endpoints,39640
+oshun_cpd_compact_eco2,wire_length_um,2.64336e+06
 oshun_cpd_eco1,bench_stall_cycles,0
 oshun_cpd_eco1,bench_update_cycles,4168
 oshun_cpd_eco1,cell_area_um2,853581
