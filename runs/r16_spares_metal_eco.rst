@@ -360,8 +360,8 @@ runs/signoff.csv was renewed for revision B and gained the ECO level's row.
     SIGNOFF PASS oshun_cpd_compact: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS oshun_cpd_compact_eco2: 33 passed; not applicable: levels
 
-CI (``.ci/run``) on a clean clone of 71544c9 with an empty HOME passed 31
-steps with 0 failures in 626 s, with the release 2.2 steps in.
+CI (``.ci/run``) on a clean clone of 88bb132 with an empty HOME passed 31
+steps with 0 failures in 550 s, with the release 2.2 steps in.
 
 Not run or left open
 --------------------
