@@ -6,6 +6,7 @@ BUILD_DIR ?= build
 RTL_FILES ?= rtl/oshun_pkg.sv $(filter-out rtl/oshun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/oshun_cpd.sdc
 LEVEL_SETTINGS ?=
+LEVEL_SCRIPTS ?=
 PIN_PLAN ?= flow/pin_plan.txt
 PIN_PLAN_LEVEL ?=
 SIGNOFF_CONFIG ?= signoff/oshun_cpd.toml
@@ -34,7 +35,7 @@ KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 COMB_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(KIT_DIR)/sg13g2_sram/lef/$(FOLD_MACRO).lef,$(KIT_DIR)/sg13g2_sram/lef/$(COMB_MACRO).lef
 CELL_LAYOUTS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_DIR)/sg13g2_sram/gds/$(FOLD_MACRO).gds,$(KIT_DIR)/sg13g2_sram/gds/$(COMB_MACRO).gds
-LAYOUT_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/design.tcl $(SDC_FILE) $(LAYOUT_HOOK)
+LAYOUT_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) $(LEVEL_SCRIPTS) flow/design.tcl $(SDC_FILE) $(LAYOUT_HOOK)
 
 .DELETE_ON_ERROR:
 
@@ -206,6 +207,9 @@ include flow/eco.mk
 include flow/compact.mk
 include flow/eco2.mk
 include flow/masks.mk
+include flow/lp.mk
+include flow/activity.mk
+include flow/power_estimate.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
@@ -216,7 +220,8 @@ ci:
 # sign-off command, and the project's own checks on the routed design, for
 # the frozen 1.1 level, then for the ECO on it (flow/eco.mk), then for
 # revision B of the compact derivative (flow/compact.mk) and the metal-only
-# ECO on it (flow/eco2.mk). SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# ECO on it (flow/eco2.mk), then for the low-power derivative (flow/lp.mk).
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	cmp -s <(tail -n +3 signoff/power_sources.toml) $(BUILD_DIR)/power/sources.toml || (echo "signoff/power_sources.toml differs from the power stage's feed points"; exit 1)
@@ -226,3 +231,4 @@ signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	$(MAKE) eco-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) eco2-signoff
+	$(MAKE) lp-signoff

@@ -18,11 +18,13 @@ build_fanout_tree [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] sca
 global_connect
 
 global_placement -timing_driven -density $place_density
+if {[info exists clock_gates_at_centroid] && $clock_gates_at_centroid} { source flow/clock_gate_centroids.tcl }
 
 # Spare cells, at the levels that have them
 if {[info exists spare_pitch]} {
   source flow/spares.tcl
 }
+if {[info exists spare_clock_gates] && $spare_clock_gates} { source flow/spare_gates.tcl }
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer

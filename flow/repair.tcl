@@ -9,6 +9,13 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
+
+# Power recovery by sizing, where the level's settings ask for it. Cells on
+# paths with slack to spare are made smaller down to the margin, which keeps
+# room for later metal changes once the wires are extracted.
+if {[info exists recover_power_margin]} {
+  repair_timing -recover_power 100 -setup_margin $recover_power_margin
+}
 # The hold margin covers what routing and extraction add to the short paths
 # into the SRAMs, whose hold is about 1.1 ns at the slow corner.
 repair_timing -hold -hold_margin $hold_margin
