@@ -7,10 +7,11 @@ LP_SRC := $(LP_DIR)/src
 LP_PATCHES := $(wildcard eco/lp/rtl.patch)
 LP_RTL_FILES = $(subst $(ECO_SRC)/,$(LP_SRC)/,$(ECO_RTL_FILES))
 LP_SETTINGS := flow/lp_settings.tcl
+LP_SDC := constraints/oshun_cpd_lp.sdc
 LP_POWER_SOURCES := signoff/compact_power_sources.toml
 
-LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" \
-  LEVEL_SETTINGS=$(LP_SETTINGS) LEVEL_SCRIPTS="flow/compact_settings.tcl flow/spare_gates.tcl flow/clock_gate_centroids.tcl" \
+LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" SDC_FILE=$(LP_SDC) \
+  LEVEL_SETTINGS=$(LP_SETTINGS) LEVEL_SCRIPTS="flow/compact_settings.tcl flow/spare_gates.tcl flow/clock_gate_centroids.tcl constraints/oshun_cpd.sdc" \
   PIN_PLAN=flow/compact_pin_plan.txt PIN_PLAN_LEVEL=compact \
   SIGNOFF_CONFIG=signoff/oshun_cpd_lp.toml COMMITTED_VIEWS=views/lp CHAINS_REPORT=$(LP_DIR)/place/chains.rpt
 
@@ -66,7 +67,7 @@ lp-abstract-against-compact-fails:
 .PHONY: lp-spare-branches
 lp-spare-branches: $(LP_SRC)/patched
 	$(LP_MAKE) final
-	BUILD_DIR=$(LP_DIR) LEVEL_SETTINGS=$(LP_SETTINGS) $(call layout,flow/spare_branches.tcl,$(LP_DIR)/power/spare_branches.log) \
+	BUILD_DIR=$(LP_DIR) LEVEL_SETTINGS=$(LP_SETTINGS) SDC_FILE=$(LP_SDC) $(call layout,flow/spare_branches.tcl,$(LP_DIR)/power/spare_branches.log) \
 	  || (tail -20 $(LP_DIR)/power/spare_branches.log; exit 1)
 	cat $(LP_DIR)/power/spare_branches.rpt
 

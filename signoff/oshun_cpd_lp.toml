@@ -23,11 +23,11 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
 
 [[mode]]
 name = "func"
-sdc = ["constraints/oshun_cpd.sdc"]
+sdc = ["constraints/oshun_cpd_lp.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/oshun_cpd.sdc"]
+sdc = ["constraints/oshun_cpd_lp.sdc"]
 
 # Ports the specification leaves open: resets and test pins
 [[timing.port]]

@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/oshun_cpd.sdc"
+      "constraints/oshun_cpd_lp.sdc"
     ]
   },
   "goal": {
