@@ -147,7 +147,7 @@ proc reset_tree_net {synchronizer} {
   set block [ord::get_db_block]
   set stage ""
   foreach inst [$block getInsts] {
-    if {[string match "$synchronizer.stage2*" [$inst getName]]} {
+    if {[string match "$synchronizer.stage2*" [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
       set stage $inst
     }
   }
@@ -170,6 +170,35 @@ proc reset_tree_net {synchronizer} {
   }
   if {$best eq ""} {
     error "no select behind $synchronizer"
+  }
+
+  # Synthesis may share the inverted reset with logic that reads it, and the
+  # flops then hang behind a pair of inverters. The tree starts behind the
+  # pair, where the flops are.
+  foreach iterm [$best getITerms] {
+    set inverter [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_inv_} [[$inverter getMaster] getName]]} {
+      continue
+    }
+    set middle [[$inverter findITerm Y] getNet]
+    if {$middle eq "NULL"} {
+      continue
+    }
+    foreach next [$middle getITerms] {
+      set pair [$next getInst]
+      if {![$next isInputSignal] || ![regexp {^sg13g2_inv_} [[$pair getMaster] getName]]} {
+        continue
+      }
+      set output [[$pair findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set count [llength [lindex [tree_sinks $output] 0]]
+      if {$count > $best_count} {
+        set best $output
+        set best_count $count
+      }
+    }
   }
   return $best
 }

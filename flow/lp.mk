@@ -11,7 +11,7 @@ LP_SDC := constraints/oshun_cpd_lp.sdc
 LP_POWER_SOURCES := signoff/compact_power_sources.toml
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" SDC_FILE=$(LP_SDC) \
-  LEVEL_SETTINGS=$(LP_SETTINGS) LEVEL_SCRIPTS="flow/compact_settings.tcl flow/spare_gates.tcl flow/clock_gate_centroids.tcl constraints/oshun_cpd.sdc" \
+  LEVEL_SETTINGS=$(LP_SETTINGS) LEVEL_SCRIPTS="flow/compact_settings.tcl flow/spare_gates.tcl flow/clock_gate_centroids.tcl flow/tie_chains.tcl constraints/oshun_cpd.sdc" \
   PIN_PLAN=flow/compact_pin_plan.txt PIN_PLAN_LEVEL=compact \
   SIGNOFF_CONFIG=signoff/oshun_cpd_lp.toml COMMITTED_VIEWS=views/lp CHAINS_REPORT=$(LP_DIR)/place/chains.rpt
 

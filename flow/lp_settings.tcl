@@ -11,6 +11,11 @@ set limits_file signoff/oshun_cpd_lp.limits.toml
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gates_at_centroid 1
 
+# A constant net that the placer buffered goes back to a tie at each load.
+# One such net of 0.8 mm, the tie-high of the flops without a reset, reached
+# 0.93 ns of slew at sign-off, which no repair sees on a constant net.
+set local_ties 1
+
 # Spare cells
 # The spare flops of each region hang on a clock gate of their own, held
 # closed by a tie cell and opened by scan_en, so their branches stop in the

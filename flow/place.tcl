@@ -37,6 +37,7 @@ foreach name $case_ports {
 # Limits keep a tenth in hand, since legalization still moves cells.
 repair_design -slew_margin 10 -cap_margin 10
 
+if {[info exists local_ties] && $local_ties} { source flow/tie_chains.tcl }
 adopt_region_cells
 detailed_placement
 check_placement

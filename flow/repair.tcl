@@ -15,6 +15,9 @@ repair_timing -setup -setup_margin $setup_margin
 # room for later metal changes once the wires are extracted.
 if {[info exists recover_power_margin]} {
   repair_timing -recover_power 100 -setup_margin $recover_power_margin
+  # Smaller drivers can break the slew limit again, which the power recovery
+  # does not judge.
+  repair_design -slew_margin 10 -cap_margin 10
 }
 # The hold margin covers what routing and extraction add to the short paths
 # into the SRAMs, whose hold is about 1.1 ns at the slow corner.

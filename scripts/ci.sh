@@ -66,6 +66,18 @@ step compact-signoff-early make compact-early
 step compact-floorplan make compact-check-floorplan
 step compact-floorplan-fails make compact-check-floorplan-fails
 
+# The low-power level: the power patch on the release 2.2 sources, its sign-off
+# function checks, the proof of its RTL against release 2.2's, the activity
+# check of its clock gates, and its flow through global placement
+step lp-sources make lp-src
+step lp-signoff-function signoff run signoff/oshun_cpd_lp.toml --only lock,design,bench -j 8 --out build/ci/lp_function
+step lp-proof make lp-prove
+step lp-proof-fails make lp-prove-fails
+step lp-activity make lp-activity-check
+step lp-activity-fails make lp-activity-check-fails
+step lp-signoff-early make lp-early
+step lp-floorplan make lp-check-floorplan
+
 # Per-layer mask comparison for the metal-only ECO, on a small placement of
 # the kit's cells
 step compare-masks make compare-masks-small

@@ -108,3 +108,14 @@ built = "build/lp/views/oshun_cpd_chip.sdc"
 [[rebuilt]]
 committed = "views/lp/oshun_cpd_pins.rst"
 built = "build/lp/views/oshun_cpd_pins.rst"
+
+# A sum gate that stays closed in a block's first period must fail the bench.
+# The fault edits the power patch, so the patched copy is made again, and its
+# cases are named as needed, since the sign-off's copy of a large project
+# leaves out built files of over 1 MB.
+[[fault]]
+name = "lp_sum_gate_closed"
+patch = "tests/faults/lp_sum_gate_closed.patch"
+build = "make lp-src"
+fails = "bench"
+needs = ["build/lp/src/tests/cases/*"]

@@ -10,7 +10,7 @@
 #   set oshun_corner slow
 
 # Mean clock arrival at the registers of a copy after its clock pin, in ns
-set oshun_insertion {slow {clk 1.931 reg_clk 1.998} fast {clk 0.847 reg_clk 0.854}}
+set oshun_insertion {slow {clk 1.822 reg_clk 1.876} fast {clk 0.799 reg_clk 0.801}}
 set oshun_clk_insertion [dict get $oshun_insertion $oshun_corner clk]
 set oshun_reg_clk_insertion [dict get $oshun_insertion $oshun_corner reg_clk]
 
