@@ -13,10 +13,10 @@ what the plan asked for, and MR-3 a fault found in the RTL while the cases of
 ER-3 were written. Rows CR-1 to CR-5 come from the review of the compact
 derivative's plan. Rows BR-1 to BR-4 record behaviour that the specification
 left unstated until the cases of release 2.1 were written against it. The
-status names the result of the covering run. The review of release 2.2, the
-spare cells and the fix of MR-3, has a table of its own at the end, whose
-rows are cited with the section's title because their IDs repeat those of the
-second review.
+status names the result of the covering run. The reviews of release 2.2, the
+spare cells and the fix of MR-3, and of release 2.3, the low-power
+derivative, have tables of their own at the end, with rows SP-1 to SP-5 and
+LP-1 to LP-5.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,9 @@ Review of release 2.2
 Release 2.2 lays the compact derivative out again with spare cells
 (revision B) and fixes MR-3 at a new level, oshun_cpd_compact_eco2, as a
 metal-only ECO on revision B's routed database. Each row is a fault that the
-review of that change showed with a concrete case.
+review of that change showed with a concrete case. The rows were filed as
+SR-1 to SR-5 and renamed SP-1 to SP-5, because the second review's rows in
+the table above use those IDs.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +458,7 @@ review of that change showed with a concrete case.
      - Fix, or reason for none
      - Covered by
      - Status
-   * - SR-1
+   * - SP-1
      - The register domain sees a core reset through the second stage of
        the core's reset synchronizer, first at R + 1 (R odd against reg_clk)
        or R + 2 (R even). A CTRL write with its handshake at R - 1 gets OKAY,
@@ -477,7 +479,7 @@ review of that change showed with a concrete case.
        handshake at each edge from R - 2 to R + 2 at both phases of R and ran
        the poll loop to its end, and all 12 bench runs passed on the patched
        RTL and, in the release 2.2 record run, on the ECO netlist
-   * - SR-2
+   * - SP-2
      - A STATUS read whose ready rose at R (R even) completes at R + 2 with
        the values from just before that edge. The core fields read 0, the
        start has cleared PLAN_DONE, and a flag flop in the register domain
@@ -491,7 +493,7 @@ review of that change showed with a concrete case.
      - closed: the STATUS reads completing at R + 1 and R + 2 in the
        reset_planner run passed, with all 12 bench runs, on the patched RTL
        and, in the release 2.2 record run, on the ECO netlist
-   * - SR-3
+   * - SP-3
      - The project's scan shift check counts every reset flop of the
        netlist against the flops on chains. The 42 to 84 spare flops, left
        off the chains, would stop revision B's check at the final stage, and
@@ -507,7 +509,7 @@ review of that change showed with a concrete case.
      - closed: the scan shift passed through all eight chains at revision B
        and at the ECO level, the longest chain 7.2% over the mean against
        the 10% target
-   * - SR-4
+   * - SP-4
      - The flow repairs antennas only by inserting diode cells, which fails
        base_layers in the [frozen] table. With the kit's cumulative antenna
        ratio a flop's D pin allows about 22 um2 of metal that is not yet
@@ -522,7 +524,7 @@ review of that change showed with a concrete case.
        used, and every group keeps its own. The per-layer comparison finds
        the base layers unchanged, and base_layers in [frozen] passed in the
        release 2.2 record run
-   * - SR-5
+   * - SP-5
      - The full detailed route of the release 1.2 ECO rerouted 1,552 nets
        for 962 that it touched and moved reg_clk arrivals by about 13 ps, and
        the router moves clock trunks on Metal4 and Metal5 whatever their wire
@@ -541,3 +543,130 @@ review of that change showed with a concrete case.
        the ECO level's clock arcs lie within 0.1 ps of revision B's. layers
        and clock_tree in [frozen] passed with 0 changes in the release 2.2
        record run
+
+Review of release 2.3
+=====================
+
+Release 2.3 adds the low-power derivative, oshun_cpd_lp, built from RTL with
+clock gates on registers that load rarely, clock gates over the spare flops
+and power recovery by sizing, at the ports, outline and pins of release 2.2.
+Each row is a fault that the review of that plan showed with a concrete case.
+In the status, the bench on the RTL is sign-off's lock, design and bench
+checks at oshun_cpd_lp, in which all 12 runs of the locked bench passed (16
+of 16 bench items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - LP-1
+     - The read-data registers of the SRAM wrappers and the fold's read
+       buffer load when a read returns, and reads come from the fold, the
+       update sequencer, the playback and BIST. A gate opened by the
+       sample's valid stays shut for a whole BIST run, since s_axis_tready
+       is low, so every March C- read compares against a stale register and
+       all four macros fail. In a fit pass the sequencer reads a bin on every
+       cycle for 2,048 cycles while samples come on about half of them, so
+       about half the bins would broadcast the bin before them.
+     - high
+     - Each gate is opened by the load condition of its own registers. The
+       wrappers' read-data gates open on read_sampled, a read from any of
+       the four users, and the fold's buffer gates on read_fresh for their
+       slot. Valid bits, BIST guard registers and enables stay on the free
+       clock.
+     - the locked bench (bist, workload and the reset runs) on the RTL and
+       both netlists, and the proof of the power RTL against the release 2.2
+       RTL
+     - the proof passed and the bench passed on the RTL; open until the
+       release 2.3 record run for both netlists
+   * - LP-2
+     - An activity check that fails only on a clock that runs while its unit
+       is idle cannot see an enable that is low on a cycle that needs a load,
+       and a proof that counts only where it decides leaves the locked bench
+       as the only guard. A held operand changes what a register holds but
+       no output, so its mutants survive a bench that may not be extended,
+       and a few of them in the draw can take the control-logic mutants
+       caught below 14 of 20.
+     - medium
+     - Every change keeps the registers' next-state functions, and no held
+       operand register was taken. The equivalence checker proves the
+       level's synthesized netlist equal to the release 2.2 RTL, each clock
+       gate read as the enable of its flops and the registers matched
+       through the synthesis hints, and a change that it cannot prove is not
+       taken. The stricter register-by-register mode stays undecided even on
+       release 2.2's netlist against its own RTL, so it cannot serve. The
+       activity check fails when a gated clock has an edge on a cycle
+       without a load.
+     - the proof (``make lp-prove``) and its failing copy, a fold sum gate
+       that stays closed in a block's first period (``make
+       lp-prove-fails``), the activity check (``make lp-activity-check``) and
+       its failing copy, the sum gate's enable stuck at 1 (``make
+       lp-activity-check-fails``), the locked bench on the RTL and both
+       netlists, and the mutant run at the new level
+     - the proof passed (EQUIVALENT in 13 s) and its failing copy ends
+       NOT-EQUIVALENT. The activity check passed on all 24 gates over the
+       workload's 56,711 clk cycles and the planner run's 69,226, and fails
+       on the stuck enable at u_fold.u_sum_gate. The bench passed on the
+       RTL. The mutant run and both netlists are open until the release 2.3
+       record run
+   * - LP-3
+     - Take 5 lines at 4 lanes. Lanes 1 to 3 carry lines 1 to 3 in their
+       first slot, and every later slot is empty. With operands held over
+       the empty slots, each of them repeats the product before it, so every
+       bin of the synthesis pass gets a0p0 + 8(a1p1 + a2p2 + a3p3) + 7a4p4 in
+       place of the five lines' sum, and from the first swap the playback
+       subtracts up to eight times the comb.
+     - medium
+     - No operand is held, and an empty slot keeps its zero product as in
+       release 2.2. No isolation gates were taken either, because the data
+       registers left on the free clock (planner pipeline, reduction tree,
+       lane products) load on every cycle.
+     - the proof against the release 2.2 RTL, and the locked bench's cases
+       whose plans keep fewer lines than slots, which the release 2.3 record
+       names, on the RTL and both netlists
+     - the proof passed and the bench passed on the RTL; open until the
+       release 2.3 record run for both netlists
+   * - LP-4
+     - A sample plays back from the bank in use when its read issues, so a
+       read moved by one cycle across a swap changes that sample's residual.
+       The read of bin 0 for the next period issues after the write of bin
+       255, so an enable tied to the current sample's period drops it. The
+       bench also checks every edge at the macros' pins against its own
+       schedule (rules M1 to M9), and release 2.2 already makes exactly the
+       scheduled accesses.
+     - medium
+     - No SRAM access changes, and the macros' power (4.490 mW at release
+       2.2) is not a recovery target.
+     - the locked bench's memory rules on the RTL and both netlists, and the
+       macro class of the power table before and after
+     - the memory rules passed in the bench on the RTL; open until the
+       release 2.3 record run for both netlists and the power table
+   * - LP-5
+     - Revision B draws 0.974 mW more than release 2.0, and the clock pins
+       of its 48 spare flops are only part of it, so most lies in the tree
+       branches that reach the scattered spare groups. A gate inside a group
+       keeps its branch running and saves about one flop's clock pin. A gate
+       at the root of a branch that reaches only spares saves the branch,
+       but a later metal ECO that uses one spare ties that gate's enable
+       high and restarts the whole branch, while the level is held to the
+       same 33.2 mW goal.
+     - medium
+     - The analysis measured the spares first. The 48 spare flops and the 26
+       buffers that reach only them used 0.364 mW at release 2.2 (0.252 and
+       0.111 mW), and the rest of the 0.974 mW is revision B's larger clk
+       tree. The place stage puts one gate at the root of each region's
+       spare branch for each clock, 11 gates over the 48 flops, each held
+       closed by a tie-low cell of its own and opened in shift by scan_en.
+       The level keeps the power of the largest branch that one spare's use
+       restarts, 0.114 mW (spare_gate_southwest_clk, 10 flops and 13
+       buffers), as margin under the goal.
+     - the power table before and after, the level's power with that margin
+       stated in the release 2.3 record, and the scan shift check through
+       every chain with every gate open
+     - open until the release 2.3 record run

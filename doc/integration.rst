@@ -18,13 +18,52 @@ design, the compact derivative, whose figures come from the release 2.0 record
 run and ``make compact-views`` on its final database. Release 2.2 replaces
 that layout with one built from the level ``oshun_cpd_compact_eco2``, whose
 figures come from the release 2.2 record run and ``make eco2-views`` on its
-final database, or from the report or check that a sentence names.
+final database, or from the report or check that a sentence names. Release
+2.3 adds the low-power level ``oshun_cpd_lp``, whose figures come from the
+release 2.3 record run and ``make lp-views`` on its final database.
+
+Low-power derivative, release 2.3
+=================================
+
+The chip should take the layout of release 2.3, the low-power level
+``oshun_cpd_lp``. It behaves as the release 2.2 layout at every port, cycle
+for cycle, with the same register map, ID (0x4F530003), poll loop, BIST and
+update latency, and draws 30.321 mW at the bench's workload against
+36.918 mW (sign-off's power check at the typical corner in the functional
+mode). The level is built from RTL with clock gates on registers that load
+rarely, as *oshun-cpd specification*, section Low-power derivative, describes.
+
+Its views are in views/lp/, and ``make lp-views`` builds the GDS, netlists
+and SPEF in build/lp/views/. The cell keeps the name oshun_cpd, and the
+outline and every pin equal those of views/compact/, so the chip swaps the
+views and changes nothing else. The TopMetal1 supply straps, the port
+budgets, the 0.1 ns clock alignment and the fill rules are those of release
+2.2. The clock trees were built again around the new gates, so the chip
+balances its tree to the mean insertion that views/lp/oshun_cpd_chip.sdc
+states in oshun_insertion for both corners, at the slow corner clk
+1.822 ns and reg_clk 1.876 ns (fast corner 0.799 and 0.801 ns), not to
+the release 2.2 figures below. In shift, scan_en opens every clock gate of
+the level, the spare gates included.
+
+The abstract's antenna figures differ from views/compact/ on 117 of the 181
+pins, since the metal joined to each pin moved with the new layout, and the
+chip's antenna check must read the figures of views/lp/. The pins
+themselves are drawn exactly as before.
+
+The level has spare cells on revision B's plan, and the spare flops of each
+region and clock hang on a clock gate of their own, held closed by a tie-low
+cell of its own. A later metal ECO that uses a spare flop reconnects that
+gate's enable to a tie-high, which restarts the gate's whole clock branch.
+The level keeps the power of the largest such branch, 0.114 mW, as
+margin under its goal of 33.2 mW, so an ECO that uses spares under any one
+gate still meets it. The specification lists the gates in its section Spare
+clock gates.
 
 Compact derivative, release 2.2
 ===============================
 
-The chip should take the layout of release 2.2. It is revision B of the
-compact derivative, which lays out the release 1.2 design again with spare
+Until release 2.3 the chip took the layout of release 2.2. It is revision B of
+the compact derivative, which lays out the release 1.2 design again with spare
 cells, with the fix of MR-3 made on its routed database in metal alone as the
 level ``oshun_cpd_compact_eco2``. Its views replace those of release 2.0 in
 views/compact/, under the same file names, and ``make eco2-views`` builds

@@ -1589,3 +1589,353 @@ flow's final report is that of revision B (setup +0.878 ns at the slow
 corner, hold +0.300 ns slow and +0.130 ns fast). The per-layer comparison
 finds Metal1, Via1, Metal2, Via2 and Metal3 changed, drawing and fill, and
 the base layers and Metal4 upward equal.
+
+Low-power derivative
+====================
+
+The chip places the macro twice in a fiber node outdoors, where the node must
+supply every milliwatt and shed it as heat. Release 2.3 therefore adds a fifth
+level, ``oshun_cpd_lp``, which behaves as the release 2.2 layout and draws
+less power. Its locked limits are the compact derivative's with one goal
+added, at most 33.2 mW at the bench's workload, against the 36.918 mW of
+``oshun_cpd_compact_eco2``. Power here is always sign-off's power check at the
+typical corner in the functional mode over the whole workload run, with the
+macros' own Liberty models.
+
+The level is built from RTL. Its sources are the frozen RTL with the release
+1.2 patches, the release 2.2 patch (eco/mr3/rtl.patch) and a third patch with
+the power changes (eco/lp/rtl.patch), so MR-3 is fixed in RTL here and every
+spare cell stays free. flow/lp.mk runs the frozen flow's stages in a build
+folder of its own (``make lp-src``, ``make lp-route``, ``make lp-signoff``),
+and flow/lp_settings.tcl reads the compact derivative's settings before its
+own. Four things change, none of them visible at the ports:
+
+* 24 clock gates in the RTL stop registers on the cycles on which they do not
+  load (`Power clock gates`_).
+* The clock gates stand at the centroid of their sinks, and the tree is built
+  from smaller buffers (`Clock tree for power`_).
+* The spare flops hang on clock gates of their own, which stay closed in the
+  functional mode (`Spare clock gates`_).
+* The repair stage sizes cells down where setup slack allows (`Power recovery
+  by sizing`_).
+
+Everything else is exactly as in release 2.2. The ports behave as those of
+``oshun_cpd_compact_eco2`` cycle for cycle, every register keeps its
+next-state function, and every SRAM access is made at the same edge with the
+same address and data. The update latency, BIST and ID (0x4F530003) do not
+change, since software sees no difference. The outline, the pin plan
+(flow/compact_pin_plan.txt), the regions and the spare plan are revision B's.
+The bench of release 2.2 is locked and runs unchanged at this level, on the
+RTL and on both netlists.
+
+Power clock gates
+-----------------
+
+We chose the gates from the project's power table (scripts/power_table.py),
+which sums sign-off's power of every instance by unit and by class. In the
+release 2.2 run the 1,875 flops on free clocks used 10.77 mW and the 4,552
+behind gates 6.82 mW. A flop on the free clk costs about 5.6 uW at the
+workload through its clock pin, whatever its data. The largest free-clocked
+groups were the planner's two maps (241 flops and 1.377 mW each), which never
+change at the workload because the planner is idle, the stream's data
+registers (96 flops, 0.69 mW) and the fold's SRAM read data (96 flops,
+0.637 mW).
+
+Each gate is an ``oshun_clock_gate`` (sg13g2_slgcp_1) in front of registers
+that keep their own load enable, and the gate's enable is that same load
+condition. A proxy such as the sample's valid would starve BIST and the fit
+pass (row LP-1 of the *Design review*). The registers' next-state functions
+therefore stay those of release 2.2. The test enable takes scan_en, so every
+gate is open in shift. Valid bits, BIST guard registers and enables stay on
+the free clock.
+
+The planner's maps had no load enable in release 2.2, since their next state
+is ``clear ? 0 : map | set``. The patch names one, a clear or any mark in that
+map. Without a clear or a mark the set is zero, so the next-state function
+does not change, which the proof below confirms.
+
+.. list-table:: Clock gates of the power patch
+   :header-rows: 1
+   :widths: 27 27 28 18
+
+   * - Gate
+     - Registers
+     - Enable (load condition)
+     - Open at the workload
+   * - u_stream.u_accept_gate
+     - input_phase, input_data, phase, play_addr
+     - accept, the s_axis handshake
+     - 47.9%
+   * - u_stream.u_residual_gate
+     - residual_phase, residual_data
+     - input_valid
+     - 47.9%
+   * - u_stream.u_crossing_gate
+     - crossing_data
+     - residual_valid
+     - 47.9%
+   * - u_stream.u_output_gate
+     - m_axis_tdata
+     - crossing_valid
+     - 47.9%
+   * - u_fold.u_read_ahead_gate
+     - read_pending_addr, read_pending_bank
+     - read_ahead
+     - 44.8%
+   * - u_fold.g_slot[0] and [1].u_buffer_gate
+     - read_buffer of that slot
+     - read_fresh, with read_fresh_slot equal to the slot
+     - 22.4% each
+   * - u_fold.u_sum_gate
+     - sum, operand_slot
+     - residual_valid
+     - 47.9%
+   * - u_fold.g_bank[0] and [1].u_address_gate
+     - bank_addr of that bank
+     - a write, read or fit load of that bank
+     - 57.9% and 52.8%
+   * - u_fold.u_folded_gate
+     - folded_re, folded_im, folded_first, folded_last, folded_group
+     - fit_fresh
+     - 18.1%
+   * - u_fold.g_bank[0] and [1].u_sram.u_rdata_gate
+     - rdata of the fold wrappers
+     - read_sampled, a read from the fold, the sequencer or BIST
+     - 31.7% and 31.2%
+   * - u_comb.g_bank[0] and [1].u_sram.u_rdata_gate
+     - rdata of the synthesis wrappers
+     - read_sampled, a read from the playback or BIST
+     - 32.4% and 15.5%
+   * - u_comb.u_acc_gate
+     - acc_re, acc_im
+     - tree_valid
+     - 18.1%
+   * - u_planner.u_walk_gate
+     - first, second, third
+     - a start in IDLE, or walking
+     - 0% (66.1% in the planner run)
+   * - u_planner.u_second_map_gate
+     - second_map (241 flops)
+     - a clear, or a mark in that map
+     - 0% (20.5%)
+   * - u_planner.u_third_map_gate
+     - third_map (241 flops)
+     - a clear, or a mark in that map
+     - 0% (9.4%)
+   * - u_planner.u_list_gate
+     - plan_write_index, plan_write_entry
+     - launch
+     - 0% (0.05%)
+   * - g_lane[0] to [3].u_lane.u_corr_gate
+     - corr_re, corr_im
+     - sum_tag.fit
+     - 18.1% each
+
+A gate's share is the share of the workload's clk cycles on which it passes
+an edge, from the activity check, and for the planner's gates also of the
+planner run. The correlation gates sit below each lane's own gate, on
+lane_clk.
+
+Power at the workload
+---------------------
+
+The level's first layout, with the power patch and the spare gates, drew
+30.898 mW in sign-off's power check. The final layout adds the clock tree
+built for power, sizing and the repairs that its first full sign-off asked
+for (a balanced reset tree and local ties, see the release 2.3 run record),
+and draws 30.321 mW. The tables give both by class and by unit as the
+project's power table (scripts/power_table.py) sums them. Most of the gain
+lies in the sequential class, the clock pins of the flops that are now gated.
+
+.. list-table:: Power by class, mW
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.2
+     - First layout
+     - Final layout
+   * - clock network
+     - 8.080
+     - 6.941
+     - 6.497
+   * - sequential
+     - 17.586
+     - 12.492
+     - 12.493
+   * - combinational
+     - 6.763
+     - 6.982
+     - 6.846
+   * - macro
+     - 4.490
+     - 4.482
+     - 4.484
+   * - total
+     - 36.918
+     - 30.898
+     - 30.321
+
+.. list-table:: Change from release 2.2 by unit, mW
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - First layout
+     - Final layout
+   * - planner
+     - -2.928
+     - -2.933
+   * - clk tree
+     - -1.092
+     - -1.301
+   * - fold
+     - -0.789
+     - -0.790
+   * - comb
+     - -0.465
+     - -0.475
+   * - stream
+     - -0.350
+     - -0.365
+   * - spare cells
+     - -0.338
+     - -0.338
+   * - lanes
+     - -0.161
+     - -0.249
+   * - reg_clk tree
+     - +0.043
+     - -0.192
+   * - other
+     - +0.069
+     - +0.053
+
+The units that the patch leaves alone (update sequencer, register port, BIST
+and the SRAM macros) change by a few microwatts and are not listed.
+
+Clock tree for power
+--------------------
+
+After global placement every clock gate is moved to the centroid of its sinks
+(flow/clock_gate_centroids.tcl), and legalization then finds the nearest free
+site. The placer had left the lane gates 57 to 133 um from their sinks, so
+each gated branch ran that distance on every open cycle. The tree builder then
+takes its buffers from buf_8, buf_4 and buf_2, with buf_16 kept for the root,
+so that the buffers load closer to the slew limit. Each gate's sinks are
+clustered under it by the tree builder as before, eight at most, since the
+kit's fanout limit binds the tree too. On the trial layouts the two steps
+took 0.18 mW off (0.10 and 0.08 mW). Insertion and skew stay within 2.7 and
+0.6 ns over both clocks (2.113 and 0.164 ns in the flow's final clock report).
+
+Spare clock gates
+-----------------
+
+At release 2.2 the 48 spare flops and the 26 buffers that reach only them
+used 0.364 mW (0.252 and 0.111 mW), though no spare is in use. The place
+stage therefore puts one clock gate (sg13g2_slgcp_1) over the spare flops of
+each region and clock domain (flow/spare_gates.tcl, only where the settings
+set spare_clock_gates), 11 gates in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 14 16
+
+   * - Gate
+     - Region
+     - Clock
+     - Spare flops
+   * - spare_gate_southwest_clk
+     - southwest
+     - clk
+     - 10
+   * - spare_gate_southwest_reg_clk
+     - southwest
+     - reg_clk
+     - 10
+   * - spare_gate_lane0_clk to spare_gate_lane3_clk
+     - lanes 0 to 3
+     - clk
+     - 4, 6, 4 and 6
+   * - spare_gate_u_fold_g_bank<n>_u_sram_clk and
+       spare_gate_u_comb_g_bank<n>_u_sram_clk, n = 0 and 1
+     - the four wrapper strips
+     - clk
+     - 1 each
+   * - spare_gate_open_clk
+     - outside the regions
+     - clk
+     - 4
+
+A gate's GATE input is held low by a tie-low cell of its own
+(spare_gate_<region>_<clock>_low, on the net
+spare_gate_<region>_<clock>_enable), and SCE joins the scan-enable tree, so
+the gate is closed in the functional mode and open in shift. GCLK drives that
+region's spare flops and nothing else. Gate and tie cell stand at the centroid
+of the flops and are dont_touch, and the clock tree builder builds each gate's
+branch. The place stage lists the gates in place/spare_gates.rpt.
+
+A later metal ECO that puts a spare flop to use must open its gate. It
+reconnects the gate's enable net from the gate's tie-low cell to a tie-high,
+for example a spare group's tie_high, and so restarts the gate's whole
+branch, every buffer and flop below it. The level keeps the power of the
+largest branch that one spare's use restarts, 0.114 mW, as margin under the
+33.2 mW goal, so that an ECO that uses spares under any one gate still meets
+it. That branch is spare_gate_southwest_clk's (10 flops and 13 buffers), and
+make lp-spare-branches reports every branch from the routed layout. Everything else follows `Metal-only ECO`_.
+
+Power recovery by sizing
+------------------------
+
+The repair stage recovers power by sizing cells down on paths with slack to
+spare, as far as a setup margin of 0.2 ns (recover_power_margin in the
+settings), and then repairs slew again, since smaller drivers can break the
+limit. Later metal ECOs need room, so the slow corner's setup slack must stay
+above +0.15 ns at sign-off. On the trial layouts a margin of 0.35 ns saved
+0.107 mW and left +0.395 ns, and 0.2 ns saved 0.020 mW more and left
++0.288 ns. The final layout has +0.212 ns. Lower margins were not tried,
+since nearly all the power is in the clock network and the flops, which
+sizing does not reach.
+
+Changes not taken
+-----------------
+
+* Held operand registers. Holding an operand changes what a register holds
+  but no port, so the proof against release 2.2 would fail and the bench
+  could not catch a fault in it (row LP-2). An operand held over an empty
+  line slot would also add the previous slot's product again (row LP-3), so
+  an empty slot keeps its zero product as before.
+* Isolation gates in front of datapath logic. They would pay only on cycles
+  whose result no register loads, and the data registers that stay on the
+  free clock (planner pipeline, reduction tree, lane products) load on every
+  cycle in release 2.2.
+* Changes to the SRAM accesses. The bench checks every edge at the macros'
+  pins against rules M1 to M9, release 2.2 already makes exactly the
+  scheduled accesses, and a moved access changes a residual (row LP-4). The
+  macros' power is not a target.
+* Gates on the pipeline registers that load on every cycle, such as the
+  planner's third_beat4 (0.364 mW). A gate would need a load condition that
+  release 2.2 does not have, which changes the register's next-state
+  function.
+
+Power checks
+------------
+
+Sign-off's own checks prove the level's netlist against its RTL. Beside them
+the equivalence checker proves the level's synthesized netlist equal to the
+release 2.2 RTL (``make lp-prove``), with each clock gate read as the enable
+of its flops, the registers matched through the synthesis hints and scan_en
+and test_mode held at 0. It ended EQUIVALENT in 13 s, and on a copy whose
+fold sum gate stays closed in a block's first period NOT-EQUIVALENT in 38 s
+(``make lp-prove-fails``). The stricter register-by-register mode stays
+undecided even on release 2.2's own netlist against its RTL, so it cannot
+serve.
+
+A gate that opens too rarely fails the proof or the bench. One that opens too
+often shows at no port, so the activity check (``make lp-activity-check``)
+runs the workload and the planner run on the level's RTL, counts each gate's
+clock edges and fails on any edge on a cycle without a load
+(scripts/activity_gates.txt lists each gate's load condition). It passed on
+all 24 gates in both runs. With the sum gate's enable tied to 1 it fails
+(``make lp-activity-check-fails``), first on u_fold.u_sum_gate, with 29,535
+of its 56,711 edges on cycles without a load.
