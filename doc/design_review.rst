@@ -583,8 +583,9 @@ of 16 bench items).
      - the locked bench (bist, workload and the reset runs) on the RTL and
        both netlists, and the proof of the power RTL against the release 2.2
        RTL
-     - the proof passed and the bench passed on the RTL; open until the
-       release 2.3 record run for both netlists
+     - closed: the proof passed, and the locked bench passed on the RTL and,
+       in the release 2.3 record run, on both netlists from three random
+       starts and from all ones
    * - LP-2
      - An activity check that fails only on a clock that runs while its unit
        is idle cannot see an enable that is low on a cycle that needs a load,
@@ -613,8 +614,11 @@ of 16 bench items).
        NOT-EQUIVALENT. The activity check passed on all 24 gates over the
        workload's 56,711 clk cycles and the planner run's 69,226, and fails
        on the stuck enable at u_fold.u_sum_gate. The bench passed on the
-       RTL. The mutant run and both netlists are open until the release 2.3
-       record run
+       RTL and, in the release 2.3 record run, on both netlists. The mutant
+       run at the level caught 26 of 30 and 19 of 20; two survivors are gates
+       that open too often with a load condition that follows them, which
+       the check cannot tell from a correct gate, and they stay listed in the
+       record
    * - LP-3
      - Take 5 lines at 4 lanes. Lanes 1 to 3 carry lines 1 to 3 in their
        first slot, and every later slot is empty. With operands held over
@@ -630,8 +634,9 @@ of 16 bench items).
      - the proof against the release 2.2 RTL, and the locked bench's cases
        whose plans keep fewer lines than slots, which the release 2.3 record
        names, on the RTL and both netlists
-     - the proof passed and the bench passed on the RTL; open until the
-       release 2.3 record run for both netlists
+     - closed: the proof passed, and workload, block256, reset_core,
+       config_midpass and reset_reg passed on the RTL and, in the release 2.3
+       record run, on both netlists
    * - LP-4
      - A sample plays back from the bank in use when its read issues, so a
        read moved by one cycle across a swap changes that sample's residual.
@@ -645,8 +650,9 @@ of 16 bench items).
        2.2) is not a recovery target.
      - the locked bench's memory rules on the RTL and both netlists, and the
        macro class of the power table before and after
-     - the memory rules passed in the bench on the RTL; open until the
-       release 2.3 record run for both netlists and the power table
+     - closed: the memory rules passed in every bench run on the RTL and both
+       netlists in the release 2.3 record run, and the macros drew 4.484 mW
+       against 4.490 at release 2.2
    * - LP-5
      - Revision B draws 0.974 mW more than release 2.0, and the clock pins
        of its 48 spare flops are only part of it, so most lies in the tree
@@ -669,4 +675,7 @@ of 16 bench items).
      - the power table before and after, the level's power with that margin
        stated in the release 2.3 record, and the scan shift check through
        every chain with every gate open
-     - open until the release 2.3 record run
+     - closed: the record run's power check gave 30.321 mW, and the
+       largest branch that one spare's use restarts is 0.114 mW, which
+       leaves 2.88 mW under the goal; the scan shift passed through all
+       eight chains with every gate open

@@ -47,7 +47,9 @@ the level, the spare gates included.
 
 The abstract's antenna figures differ from views/compact/ on 117 of the 181
 pins, since the metal joined to each pin moved with the new layout, and the
-chip's antenna check must read the figures of views/lp/. The pins
+chip's antenna check must read the figures of views/lp/. scan_in[4] reads
+a cumulative ratio of 474.7 on Metal5 and rst_n 193.2 on Metal3, so the
+chip's antenna repair must protect those nets at the pins. The pins
 themselves are drawn exactly as before.
 
 The level has spare cells on revision B's plan, and the spare flops of each

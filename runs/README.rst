@@ -203,3 +203,23 @@ a figure that the run did not produce.
      - -
      - 0
      - 860,407 (ECO 2)
+   * - r17_low_power, first layout
+     - 204fc02
+     - route of oshun_cpd_lp with the power patch and the spare gates,
+       sign-off's power check 30.898 mW
+     - +0.829 (flow)
+     - 0.000
+     - +0.130 (flow)
+     - -
+     - -
+     - -
+   * - r17_low_power
+     - 26a105b
+     - whole sign-off of all five levels and release runs of each;
+       oshun_cpd_lp at 30.321 mW
+     - +0.212 (low-power)
+     - 0.000
+     - +0.124
+     - 3,504 first pass, 0 at the end
+     - 0
+     - 865,735 (low-power)

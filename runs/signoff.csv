@@ -55,3 +55,17 @@ oshun_cpd_eco1,setup_slack_ns,0.703019
 oshun_cpd_eco1,synth_cells,43277
 oshun_cpd_eco1,timed_endpoints,39444
 oshun_cpd_eco1,wire_length_um,2.89471e+06
+oshun_cpd_lp,bench_stall_cycles,0
+oshun_cpd_lp,bench_update_cycles,4168
+oshun_cpd_lp,cell_area_um2,865736
+oshun_cpd_lp,core_area_um2,1.6745e+06
+oshun_cpd_lp,die_area_um2,1.75576e+06
+oshun_cpd_lp,excepted_endpoints,0
+oshun_cpd_lp,exceptions,4
+oshun_cpd_lp,hold_slack_ns,0.123925
+oshun_cpd_lp,period_ns,7.518
+oshun_cpd_lp,power_mw,30.3209
+oshun_cpd_lp,setup_slack_ns,0.211548
+oshun_cpd_lp,synth_cells,43792
+oshun_cpd_lp,timed_endpoints,39690
+oshun_cpd_lp,wire_length_um,2.70754e+06
