@@ -8,7 +8,7 @@ CHECK_NETLIST := $(CHECKS_DIR)/$(CHECK_STAGE).v
 CHAINS_REPORT ?= $(BUILD_DIR)/scan/chains.rpt
 
 .PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails xcheck-test-mode xcheck-test-mode-fails \
-  bench-macro-fault bench-macro-fault-fails
+  bench-macro-fault bench-macro-fault-fails antenna-pins antenna-pins-fails
 
 # Netlist of the checked stage, with scan flops and chains
 $(CHECK_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(call inputs,netlist_$(CHECK_STAGE),scripts/write_netlist.tcl)
@@ -91,3 +91,27 @@ bench-macro-fault-fails:
 	  > $(CHECKS_DIR)/macro_fault_wrong_bank.out
 	cat $(CHECKS_DIR)/macro_fault_wrong_bank.out
 	grep -q '^bench fault: BIST_FAIL reads 8, expected 1' $(CHECKS_DIR)/macro_fault_wrong_bank.out
+
+# Antenna figures of chosen pins: the loads, diodes and wire of the final
+# layout, beside the figures that the level's abstract gives the chip. The
+# final layout is read as it stands and never rebuilt here.
+ANTENNA_PINS ?= scan_in[4] rst_n
+ANTENNA_DIR := $(BUILD_DIR)/antenna
+antenna_pins = ANTENNA_PINS="$(1)" ANTENNA_VIEW=$(2) ANTENNA_REPORT=$(3).rpt $(call layout,scripts/antenna_pins.tcl,$(3).log)
+
+antenna-pins: scripts/antenna_pins.tcl
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/pins.rpt
+	$(call antenna_pins,$(ANTENNA_PINS),$(COMMITTED_VIEWS)/$(DESIGN).lef,$(ANTENNA_DIR)/pins) || (tail -5 $(ANTENNA_DIR)/pins.log; exit 1)
+	cat $(ANTENNA_DIR)/pins.rpt
+
+# The report must fail on a pin that the layout lacks, and on an abstract
+# line of a form that it does not read (an area without its layer).
+antenna-pins-fails: scripts/antenna_pins.tcl
+	mkdir -p $(ANTENNA_DIR)
+	! $(call antenna_pins,scan_in[4] scan_in[8],$(COMMITTED_VIEWS)/$(DESIGN).lef,$(ANTENNA_DIR)/missing_pin)
+	grep 'no pin scan_in\[8\]' $(ANTENNA_DIR)/missing_pin.log
+	sed '/^  PIN rst_n$$/a\    ANTENNAGATEAREA 0.2132 ;' $(COMMITTED_VIEWS)/$(DESIGN).lef > $(ANTENNA_DIR)/unread_line.lef
+	! cmp -s $(COMMITTED_VIEWS)/$(DESIGN).lef $(ANTENNA_DIR)/unread_line.lef
+	! $(call antenna_pins,rst_n,$(ANTENNA_DIR)/unread_line.lef,$(ANTENNA_DIR)/unread_line)
+	grep 'unparsed line in pin rst_n' $(ANTENNA_DIR)/unread_line.log
