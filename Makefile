@@ -209,6 +209,7 @@ include flow/eco2.mk
 include flow/masks.mk
 include flow/lp.mk
 include flow/activity.mk
+include flow/fast.mk
 include flow/power_estimate.mk
 
 # Continuous integration, the README's test command
@@ -220,7 +221,8 @@ ci:
 # sign-off command, and the project's own checks on the routed design, for
 # the frozen 1.1 level, then for the ECO on it (flow/eco.mk), then for
 # revision B of the compact derivative (flow/compact.mk) and the metal-only
-# ECO on it (flow/eco2.mk), then for the low-power derivative (flow/lp.mk).
+# ECO on it (flow/eco2.mk), then for the low-power derivative (flow/lp.mk)
+# and its 160 MHz speed grade (flow/fast.mk).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
@@ -232,3 +234,4 @@ signoff: $(GDS) $(BUILD_DIR)/power/sources.toml views
 	$(MAKE) compact-signoff
 	$(MAKE) eco2-signoff
 	$(MAKE) lp-signoff
+	$(MAKE) fast-signoff

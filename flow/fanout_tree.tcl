@@ -154,11 +154,13 @@ proc reset_tree_net {synchronizer} {
   if {$stage eq ""} {
     error "no second stage in $synchronizer"
   }
+  # Placement may buffer the synchronizer's output ahead of the select, so
+  # the search looks through buffers.
   set best ""
   set best_count 0
-  foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+  foreach iterm [lindex [tree_sinks [[$stage findITerm Q] getNet] 0] 0] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst findITerm X] eq "NULL"} {
+    if {[$inst findITerm X] eq "NULL"} {
       continue
     }
     set output [[$inst findITerm X] getNet]

@@ -310,6 +310,11 @@ if {$lane_height < $lane_side} {
 } else {
   set lane_height $lane_side
 }
+
+# A level that keeps an earlier layout's regions gives their width.
+if {[info exists fixed_lane_width]} {
+  set lane_width $fixed_lane_width
+}
 set center_x [expr {($core_lx + $core_ux) / 2 + $lane_shift}]
 set center_y [expr {($lane_floor + $lane_ceiling) / 2}]
 set half_gap [expr {$lane_gap / 2}]

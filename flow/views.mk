@@ -10,6 +10,7 @@ INTEGRATION_DIR := $(BUILD_DIR)/integration
 COMMITTED_VIEWS ?= views
 INTEGRATION_VIEWS := $(COMMITTED_VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(COMMITTED_VIEWS)/$(DESIGN)_$(corner).lib)
 INTEGRATION_CHECK := scripts/integration_check.tcl scripts/integration_chip.v
+INTEGRATION_PERIOD ?= 7.518
 
 .PHONY: views views-compare integration-check integration-check-fails
 
@@ -48,7 +49,7 @@ integration-check: $(INTEGRATION_VIEWS) $(INTEGRATION_CHECK)
 	mkdir -p $(INTEGRATION_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  route=$$(test $$corner = slow && echo 1); \
-	  CHECK_CORNER=$$corner CHECK_ROUTE=$$route CHECK_DIR=$(INTEGRATION_DIR) CHECK_VIEWS=$(COMMITTED_VIEWS) \
+	  CHECK_CORNER=$$corner CHECK_ROUTE=$$route CHECK_DIR=$(INTEGRATION_DIR) CHECK_VIEWS=$(COMMITTED_VIEWS) CHECK_PERIOD=$(INTEGRATION_PERIOD) \
 	    $(call layout,scripts/integration_check.tcl,$(INTEGRATION_DIR)/$$corner.log); \
 	  status=$$?; grep -h '^PASS\|^FAIL\|^INFO\|^INTEGRATION\|rror' $(INTEGRATION_DIR)/$$corner.log; \
 	  test $$status -eq 0 || exit 1; \

@@ -40,12 +40,13 @@ proc verdict {pass item text {pending_key ""}} {
 
 # Settings against the specification
 # The specification gives 46% starting utilization, and the compact derivative's
-# own limits replace it with 60%, which the low-power level keeps. The level is
-# known by its limits file.
+# own limits replace it with 60%, which the low-power level and its speed grade
+# keep. The level is known by its limits file.
 set start_targets {
   signoff/oshun_cpd.limits.toml 0.46
   signoff/oshun_cpd_compact.limits.toml 0.60
   signoff/oshun_cpd_lp.limits.toml 0.60
+  signoff/oshun_cpd_fast.limits.toml 0.60
 }
 if {![dict exists $start_targets $limits_file]} {
   error "no starting utilization for the level of $limits_file"

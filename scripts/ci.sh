@@ -75,8 +75,19 @@ step lp-proof make lp-prove
 step lp-proof-fails make lp-prove-fails
 step lp-activity make lp-activity-check
 step lp-activity-fails make lp-activity-check-fails
+step lp-read-check-fails make lp-read-check-fails
 step lp-signoff-early make lp-early
 step lp-floorplan make lp-check-floorplan
+
+# The 160 MHz speed grade: the speed patch on the low-power sources, its
+# sign-off function checks, the activity check and its faults, and its flow
+# through global placement
+step fast-sources make fast-src
+step fast-signoff-function signoff run signoff/oshun_cpd_fast.toml --only lock,design,bench -j 8 --out build/ci/fast_function
+step fast-activity make fast-activity-check
+step fast-activity-fails make fast-activity-check-fails
+step fast-signoff-early make fast-early
+step fast-floorplan make fast-check-floorplan
 
 # Per-layer mask comparison for the metal-only ECO, on a small placement of
 # the kit's cells

@@ -321,7 +321,11 @@ set port [[$block findBTerm clk] getName]
 place_pin -pin_name $port -layer Metal2 -location [list [expr {$middle - 40}] 0.36]
 
 # Clocks
+# A speed grade gives its own clk period.
 set clk_period 7.518
+if {[info exists ::env(CHECK_PERIOD)]} {
+  set clk_period $::env(CHECK_PERIOD)
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 create_generated_clock -name reg_clk -source [get_pins u_divider/CLK] -divide_by 2 [get_pins u_divider/Q]
 set_propagated_clock [all_clocks]
@@ -365,7 +369,8 @@ proc clock_tree_delay {pin slew} {
 
 # Port budgets
 # Each budget counts from the clock arrival at the registers of a copy, late
-# or early as the check needs it. Neighbours drive and load every pin as the
+# or early as the check needs it. The reset controller keeps the budget that
+# it has at 133 MHz at every speed grade. Neighbours drive and load every pin as the
 # macro's own constraints assume.
 set budgets [subst {
   s_axis_tvalid  clk     2.7
@@ -373,7 +378,7 @@ set budgets [subst {
   s_axis_tready  clk     2.7
   m_axis_*       clk     3.4
   s_axil_*       reg_clk 7.5
-  rst_n          clk     [expr {$clk_period / 2}]
+  rst_n          clk     3.759
   reg_rst_n      reg_clk 7.5
   scan_*         clk     [expr {$clk_period / 4}]
   test_mode      clk     [expr {$clk_period / 4}]
