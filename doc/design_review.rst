@@ -14,9 +14,9 @@ ER-3 were written. Rows CR-1 to CR-5 come from the review of the compact
 derivative's plan. Rows BR-1 to BR-4 record behaviour that the specification
 left unstated until the cases of release 2.1 were written against it. The
 status names the result of the covering run. The reviews of release 2.2, the
-spare cells and the fix of MR-3, and of release 2.3, the low-power
-derivative, have tables of their own at the end, with rows SP-1 to SP-5 and
-LP-1 to LP-5.
+spare cells and the fix of MR-3, of release 2.3, the low-power derivative,
+and of release 2.4, its 160 MHz speed grade, have tables of their own at the
+end, with rows SP-1 to SP-5, LP-1 to LP-5 and FS-1 to FS-4.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +617,10 @@ of 16 bench items).
        RTL and, in the release 2.3 record run, on both netlists. The mutant
        run at the level caught 26 of 30 and 19 of 20; two survivors are gates
        that open too often with a load condition that follows them, which
-       the check cannot tell from a correct gate, and they stay listed in the
-       record
+       the check could not tell from a correct gate. Release 2.4 adds the
+       read check, which counts the edges of the SRAM wrappers' and fold
+       slots' gates against the reads at the macro pins, and it fails on
+       both survivors' changes (make lp-read-check-fails)
    * - LP-3
      - Take 5 lines at 4 lanes. Lanes 1 to 3 carry lines 1 to 3 in their
        first slot, and every later slot is empty. With operands held over
@@ -679,3 +681,92 @@ of 16 bench items).
        largest branch that one spare's use restarts is 0.114 mW, which
        leaves 2.88 mW under the goal; the scan shift passed through all
        eight chains with every gate open
+
+Review of release 2.4
+=====================
+
+Release 2.4 closes the low-power design at 160 MHz as a new level,
+oshun_cpd_fast, built from RTL in the same outline and pins. The review of
+that plan found nothing that breaks in ordinary operation or at the mode
+changes, and the rows below are the faults it showed in the plan's own
+method and budgets. In the status, the record run is the release 2.4 record
+named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - FS-1
+     - Power recovery sized every path with spare slack down towards its
+       0.2 ns margin, so release 2.3's layout has +0.212 ns at 133 MHz
+       where the same flow without recovery has about +0.83 ns. Timed at
+       6.25 ns, the worst lane path then shows about -1.06 ns instead of
+       -0.43 ns, and a fixed-cycle path that sizing could close shows about
+       -1.0 ns, where no register may be added, so the class table would
+       ask for more pipelining than the design needs.
+     - medium
+     - The analysis times release 2.3's flow rerun with power recovery off
+       (make speed-analysis LEVEL=unrecovered) at 6.25 ns with extracted
+       parasitics. The released layout is used only for comparison.
+     - the class table before and after each change in the release 2.4
+       record, with the database it was taken from
+     - closed: the table of the rerun (+0.739 ns at 133 MHz) showed 203
+       failing endpoints, all inside the passes, worst -0.529 ns; every
+       fixed-cycle path met 6.25 ns, and none needed a register
+   * - FS-2
+     - A cut inside each of the 16 lane multipliers holds sum and carry
+       words of about 56 bits, 896 new clk flops. The longest chain becomes
+       1,007 flops against a mean of 915.5, 10.03% over, and the scan
+       balance target fails. At about 3.3 uW each the flops take about
+       3.0 mW of the 3.4 mW between release 2.3 scaled to 160 MHz and the
+       39.9 mW goal, before any sizing for speed.
+     - medium
+     - New clk flops are capped at 600 over the level. Each candidate stage
+       is counted, and its chain balance and stage power estimate are
+       checked at placement before it is taken. Resynthesis, restructuring
+       and a register after the operand select come before a cut inside a
+       multiplier.
+     - the floorplan and scan check's chain balance, the power goal in
+       sign-off, and the flop count of each stage in the record
+     - closed: synthesis at 6.25 ns and two restructurings closed the
+       level with no added flop (6,380 registers as at release 2.3); the
+       chains are 7.4% over the mean, and the power check gave 37.09 mW
+       in the working build (record figure in the README)
+   * - FS-3
+     - The constraints give rst_n half the clk period and reg_rst_n half
+       the reg_clk period, 3.759 and 7.518 ns at 133 MHz, which the
+       integration notes hand to the chip's reset controller. Reused at
+       160 MHz they become 3.125 and 6.25 ns, so a controller path of 3.5 ns
+       that meets release 2.3's notes fails at the chip while the macro
+       still signs off.
+     - low
+     - The reset pins keep 3.759 and 7.518 ns at the new level, in its
+       constraints and sign-off configuration, as the other port budgets
+       keep their nanoseconds.
+     - sign-off's port budget checks at the new level and the integration
+       check with two copies at 160 MHz
+     - closed: both passed with the 133 MHz budgets
+   * - FS-4
+     - A stage is added in the reduction tree. The group accumulator's gate
+       is enabled by tree_valid, and held high one edge longer it still
+       opens one edge early, loads the new stage's stale contents at the
+       first edge of the pass, and each comb sample takes the last group of
+       the bin before it. The first synthesis write breaks rule M9 and the
+       bench fails. The correlation accumulators' gate (sum_tag.fit) and the
+       folded sample's gate (fit_fresh) have the same hazard.
+     - low
+     - A gate whose register's load condition moves behind an added stage
+       has its enable delayed through the same stages as the data. Only a
+       gate that stays open for a whole pass is held open for the drain
+       edges. The level added no stage, so no enable moved.
+     - the locked bench (rule M9 and the residual) on the RTL and both
+       netlists, and the activity check at the new level
+     - closed: no load condition moved; the activity check passed on all 24
+       gates and the read check on 6 at the new level, and the bench passed
+       on the RTL and both netlists

@@ -20,7 +20,50 @@ that layout with one built from the level ``oshun_cpd_compact_eco2``, whose
 figures come from the release 2.2 record run and ``make eco2-views`` on its
 final database, or from the report or check that a sentence names. Release
 2.3 adds the low-power level ``oshun_cpd_lp``, whose figures come from the
-release 2.3 record run and ``make lp-views`` on its final database.
+release 2.3 record run and ``make lp-views`` on its final database. Release
+2.4 adds its 160 MHz speed grade ``oshun_cpd_fast``, whose figures come from
+the release 2.4 record run and ``make fast-views`` on its final database.
+
+160 MHz speed grade, release 2.4
+================================
+
+A chip whose core clock runs at 160 MHz takes the layout of release 2.4,
+``oshun_cpd_fast``. A chip at 133 MHz keeps the low-power layout of release
+2.3, ``oshun_cpd_lp``. Both behave alike at every port, cycle for cycle, with
+the same register map, ID (0x4F530003), poll loop, BIST and update latency
+in cycles, and both fit the same slot: views/fast/ keeps the cell name
+oshun_cpd, and its outline and all 181 LEF pins are drawn exactly as in
+views/lp/ (``make fast-abstract-against-lp``). The speed grade also meets
+133 MHz, with +1.493 ns of setup slack at the slow corner there (``make
+fast-timing-133``, the flow's extracted timing), but it draws about 30.54 mW
+at the workload at 133 MHz against 30.321 mW for the low-power layout. That
+figure is an estimate from the speed grade's sign-off power at 160 MHz
+(36.730 mW), with all but the 0.016 mW of leakage scaled by 6.25 / 7.518.
+
+At 160 MHz reg_clk is 80 MHz, still clk divided by two, with the same 0.1 ns
+alignment between the two pins. The port budgets stay in nanoseconds: 2.7 ns
+for the samples, 3.4 ns for the residual and 7.5 ns for the register port,
+which is now 60% of its 12.5 ns period. The reset controller keeps the
+budgets of release 2.3, 3.759 ns for rst_n and 7.518 ns for reg_rst_n, not
+half of the new periods. views/fast/oshun_cpd_chip.sdc states the clock at
+6.25 ns and the insertion that the chip balances its tree to, at the slow
+corner clk 1.816 ns and reg_clk 1.857 ns (fast corner 0.806 and 0.791 ns).
+The integration check placed two copies from the committed views at 160 MHz
+and passed at both corners (``make fast-integration-check
+INTEGRATION_PERIOD=6.25``).
+
+The TopMetal1 supply straps, the fill rules and the spare gates' rule are
+those of release 2.3. The level keeps 0.146 mW as margin under its 39.9 mW
+goal for the largest spare branch that a later metal ECO may open
+(spare_gate_southwest_clk).
+
+The abstract's antenna figures differ from views/lp/ on 137 of the 181 pins,
+so the chip's antenna check must read those of views/fast/. None comes near
+the kit's cumulative ratio of 200: the highest are scan_in[4] with 85.9 on
+Metal5 and reg_clk with 50.9 on Metal4, and rst_n reads 33.3 on Metal3,
+since its first buffer now stands 26 um from the pin. ``make antenna-pins
+BUILD_DIR=build/fast COMMITTED_VIEWS=views/fast`` lists both pins' figures
+from the layout.
 
 Low-power derivative, release 2.3
 =================================
@@ -47,10 +90,26 @@ the level, the spare gates included.
 
 The abstract's antenna figures differ from views/compact/ on 117 of the 181
 pins, since the metal joined to each pin moved with the new layout, and the
-chip's antenna check must read the figures of views/lp/. scan_in[4] reads
-a cumulative ratio of 474.7 on Metal5 and rst_n 193.2 on Metal3, so the
-chip's antenna repair must protect those nets at the pins. The pins
-themselves are drawn exactly as before.
+chip's antenna check must read the figures of views/lp/. The pins themselves
+are drawn exactly as before. Two pins stand out (``make antenna-pins
+BUILD_DIR=build/lp COMMITTED_VIEWS=views/lp``).
+
+scan_in[4] reads a cumulative ratio of 474.7 on Metal5. Its net runs about
+760 um north to its first buffer, which feeds chain 4, and 96.0 um2 of that
+Metal4 lies on the buffer's side of a short Metal5 step near the pin, so the
+ratio reaches 454.1 on Metal4 and 474.7 on Metal5. The global route's antenna
+repair put a diode of 2.0154 um2 beside the buffer, and the abstract gives it
+as the pin's ANTENNADIFFAREA. With it the kit's limit is 40,308 instead of
+200, so the chip may join about 8,500 um2 of its own metal to this pin and
+needs no repair there.
+
+rst_n reads 193.2 on Metal3 and has no diode. Its first buffer stands 189 um
+east of the pin on one Metal3 wire. Under the LEF's model the limit of 200
+leaves the chip 1.45 um2, about 6 um of minimum-width wire on Metal3 or above,
+before its own driver joins the net. The chip should reach rst_n on Metal2
+and join its driver below Metal3, or place a diode at the pin. A check that
+reads only the pin's gate and diffusion areas does not add the macro's share
+and will not flag this net.
 
 The level has spare cells on revision B's plan, and the spare flops of each
 region and clock hang on a clock gate of their own, held closed by a tie-low

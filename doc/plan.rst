@@ -1938,4 +1938,212 @@ clock edges and fails on any edge on a cycle without a load
 (scripts/activity_gates.txt lists each gate's load condition). It passed on
 all 24 gates in both runs. With the sum gate's enable tied to 1 it fails
 (``make lp-activity-check-fails``), first on u_fold.u_sum_gate, with 29,535
-of its 56,711 edges on cycles without a load.
+of its 56,711 edges on cycles without a load. Since release 2.4 the check
+also counts the read-data gates' edges against the reads at the macro pins
+(see `Speed checks`_), and it fails on the changes of the two mutant
+survivors whose load conditions widen with their enables (``make
+lp-read-check-fails``).
+
+160 MHz speed grade
+===================
+
+Release 2.4 closes the low-power design at 160 MHz as a sixth level,
+``oshun_cpd_fast``, so that a chip with a faster core clock can take the macro
+in the same floorplan slot. It keeps the low-power level's outline, pins,
+regions, spare plan and spare gates, and its function. Its locked limits are
+those of the low-power level with clk at 6.25 ns and reg_clk at 12.5 ns (still
+clk divided by two), the same uncertainties, since the clock generator's
+jitter does not scale, and a power goal of 39.9 mW at the workload, which is
+release 2.3's 33.2 mW at the same energy per cycle (33.2 x 7.518 / 6.25).
+Scan shift stays at 25 MHz, and the port budgets stay in nanoseconds (2.7,
+3.4 and 7.5 ns), since they come from the neighbours' own paths. The register
+port's 7.5 ns is then 60% of its period.
+
+The level's sources are the low-power level's, the frozen RTL with the release
+1.2, 2.2 and 2.3 patches, and a fourth patch with the speed changes
+(eco/fast/rtl.patch). flow/fast.mk runs the frozen flow's stages in a build
+folder of its own (``make fast-src``, ``make fast-route``, ``make
+fast-signoff``), and flow/fast_settings.tcl reads the low-power settings
+before its own.
+
+What stays cycle for cycle
+--------------------------
+
+The ports behave as the low-power level's, and so as release 2.2's, on every
+cycle: the residual, the AXI responses, STATUS and ID (0x4F530003). Every SRAM
+access keeps rules M1 to M9 of `Memory access rules`_, the update latency in
+cycles is unchanged, and so are S and BIST. The release 2.2 bench is locked
+and runs unchanged at this level, on the RTL and on both netlists.
+
+Only the fit and synthesis passes may take added pipeline stages: the lanes'
+multipliers and combine, the correlation accumulators' adders, the amplitude
+step, the reduction tree and the group accumulator. Their depth is free below
+S, and rule M3 gives the synthesis writes a window, not fixed edges. Each
+stage added in the fit pass, or ahead of the synthesis write in the synthesis
+pass, moves every synthesis write one edge later. In the workload run of the
+level's RTL the first synthesis write of an update comes at E + 2,093 and the
+last at E + 4,133, against E + S - 1 = E + 4,159, so all added stages together
+may take at most 26 edges. The other paths are fixed by the ports and the
+rules, and are closed without new registers: the fit reads (M2, one at every
+edge), the fold's write at t + 3 and read at t + 4 (M1), the playback read at
+t + 1 (M3), the residual four edges after acceptance, the register port's
+handshake and BIST (M6, M7). A register added to any of them fails the bench.
+
+Added registers have a budget, because the scan chains and the power goal
+bound them. The core's 5,148 flops fill six of the eight chains and the
+register domain's 1,280 the other two, and chains never mix domains, so N new
+clk flops make the longest chain (5,148 + N) / 6 against a mean of
+(6,428 + N) / 8. That passes 10% over the mean at N = 886. A lane flop clocked
+during updates costs about 3.3 uW at 160 MHz at the workload, so 900 new flops
+would take about 3 mW of the 3.4 mW between release 2.3 scaled to 160 MHz
+(36.5 mW) and the goal. New clk flops are therefore capped at 600 over the
+level. Each candidate stage is counted in flops, and its chain balance and
+stage power estimate are checked at placement before it is taken.
+Resynthesis, restructuring and a register after the lanes' operand select (56
+bits a lane) come before any cut inside a multiplier, whose sum and carry
+words cost about 56 flops each.
+
+A stage added in front of a gated register moves that register's load
+condition by the same number of edges, so the gate's enable must be delayed
+through the same stages as the data. Keeping the old enable high one edge
+longer is not enough. The group accumulator's gate, enabled by tree_valid,
+would then open one edge early and load the new stage's stale contents at the
+first edge of the pass, and every comb sample would take the last group of
+the bin before it. The same holds for the correlation accumulators' gate
+(sum_tag.fit) and the folded sample's gate (fit_fresh). Only a gate that stays
+open for a whole pass is held open for the edges that drain the added stages.
+
+SRAM read path at 160 MHz
+-------------------------
+
+The fit reads of rule M2 come at every edge, so each read's data must be
+captured at the next edge, and a two-cycle read path is not possible. The
+budget of the slowest read, fold bank 1 in the level's final layout (flow
+extraction at the slow corner, ``make speed-analysis``), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ns
+   * - clock period
+     - 6.250
+   * - wrapper register's clock after the macro's (1.821 against 1.194 ns)
+     - +0.627
+   * - clock reconvergence pessimism removed
+     - +0.097
+   * - clock to A_DOUT, 5.29 ns with 5% OCV
+     - -5.554
+   * - the register's load select (a21o)
+     - -0.169
+   * - setup of the scan flop
+     - -0.316
+   * - setup uncertainty
+     - -0.230
+   * - slack
+     - +0.705
+
+The read path therefore rests on the macros' clock lead, which the hold into
+the macros needs anyway (see `Hold into the SRAMs`_). With the macro clocked
+together with its wrapper the slack would be about -0.02 ns. The 256x32
+macros are about 0.13 ns faster and have +0.80 ns. The tree builder keeps
+every SRAM clock pin ahead of its wrapper registers, and the flow's final
+clock report lists both for each macro.
+
+Reset pins
+----------
+
+Both reset pins keep the budgets that the chip's reset controller has at
+133 MHz, 3.759 ns for rst_n and 7.518 ns for reg_rst_n, in the level's
+constraints (constraints/oshun_cpd_fast.sdc) and its sign-off configuration,
+instead of half of the new periods (3.125 and 6.25 ns). The controller's own
+paths do not get shorter with the core clock, so a controller that meets
+release 2.3's notes also meets this grade's. The integration check times both
+copies with the same budgets.
+
+Speed changes
+-------------
+
+The changes were chosen from a table of the failing endpoints by class, made
+by ``make speed-analysis`` (flow/speed_analysis.tcl and
+scripts/speed_classes.py with the classes of scripts/speed_classes.txt). It
+was first taken from release 2.3's own flow rerun with power recovery off
+(``LEVEL=unrecovered``, +0.739 ns at 133 MHz in the flow's extracted timing),
+timed at 6.25 ns. 203 endpoints failed, all inside the passes: the lane
+multipliers and combine (113, worst -0.529 ns), the amplitude step (55,
+-0.396 ns), the correlation accumulators (16, -0.434 ns), the reduction tree
+(14, -0.425 ns) and the group accumulator (5, -0.345 ns). Every fixed-cycle
+path already met 6.25 ns: the SRAM reads with +0.533 ns, the sample and
+playback paths with +0.398 ns, the fold with +0.170 ns and the planner with
++0.144 ns. The run record gives the table after each change.
+
+Three changes were taken, in the order that the plan sets:
+
+* Synthesis at 6.25 ns. The same RTL met the clock after the tree and after
+  routing, with +0.094 ns at the worst endpoint, in the amplitude step.
+* Two restructurings of the failing cones, with no register added. The
+  amplitude step reads its slot through a read port of its own, selected by
+  step_group alone, where it had shared the operand select behind step_valid
+  (2.2 ns of select decoding on the worst path). The fit's conjugation moved
+  from the complex combine into the sine register, which now holds -sin in
+  the fit (the table never gives -2048), so that the combine's adders need no
+  pass select and the pass bit no longer fans out to 56 XOR gates. Both keep
+  every port cycle and every SRAM access.
+* Sizing in the repair stage at the new period, then power recovery by sizing
+  down to a 0.2 ns margin, as at the low-power level.
+
+No pipeline register was needed, so the level adds no flop (6,380 as at the
+low-power level), the chains keep their lengths, and no gate's load condition
+moves. The lanes' quadrants keep the low-power level's width (460.8 um),
+although each lane has about 250 more cells after synthesis at 6.25 ns, so
+that the spare groups keep their sites. Clock arrival was left to the tree
+builder, since no fixed-cycle path needed it.
+
+Power at 160 MHz
+----------------
+
+The level draws 36.730 mW at the workload in sign-off's power check, with the
+bench's clock at 6.25 ns (clock network 7.686, sequential 15.080,
+combinational 8.578, macros 5.387 mW), against the goal of 39.9 mW. Release
+2.3's 30.321 mW scaled to 160 MHz at the same energy per cycle is 36.47 mW,
+so synthesis at 6.25 ns, the restructured cones and the sizing for speed
+cost about 0.26 mW, most of it in the lanes. Note that the workload offers a
+sample about every 2.08 cycles, 77 MS/s at this clock, so its data part is
+about 20% above what 64 MS/s would draw, while the clock network's part is
+exact.
+
+The spare gates stay as at the low-power level. The largest branch that one
+spare's use would restart is spare_gate_southwest_clk's, 10 flops and 14
+buffers, 0.146 mW when open (``make fast-spare-branches``), which the level
+keeps as margin under its goal: 36.730 + 0.146 = 36.876 mW.
+
+At 133 MHz the same layout has +1.493 ns of setup slack at the slow corner
+(``make fast-timing-133``, the low-power level's constraints on the flow's
+extracted wires). Its power there is estimated at 30.54 mW by scaling all but
+the leakage (0.016 mW) by 6.25 / 7.518, which is 0.22 mW (0.7%) more than
+the low-power level's 30.321 mW.
+
+Speed checks
+------------
+
+Sign-off's own checks prove the level's netlists against its RTL (equiv and
+rtl), and the locked bench runs on the RTL and on both netlists. No
+multicycle or false path was added. Beside them the level runs the project's
+checks of the other levels (``make fast-checks``): the floorplan and scan
+targets, the scan shift through every chain with every gate open, the
+four-state reset check with test_mode low and high, the integration check of
+two copies at both corners at 160 MHz, the clock targets, the abstract
+against views/lp/ pin by pin, the spare branches, and the activity check.
+The activity check counts each of the 24 gates' edges against its load
+condition and, for the SRAM wrappers' read-data gates and the fold's buffer
+slots, against the reads that the macro pins show
+(scripts/read_gates.txt), since a gate that opens too often with a load
+condition that follows it shows in no other check. A read sampled at an edge
+gives exactly one edge of its wrapper's gate one edge later, and a read of
+the bank being folded one edge of the slot gate for the bin's parity two
+edges later. ``make fast-activity-check-fails`` runs it on three faulty
+copies of the level's RTL: the sum gate's enable stuck at 1, and the changes
+of the low-power level's mutant survivors 27 and 90. The first fault must
+fail on u_fold.u_sum_gate, and the others on
+u_comb.g_bank[1].u_sram.u_rdata_gate and u_fold.g_slot[1].u_buffer_gate.

@@ -223,3 +223,33 @@ a figure that the run did not produce.
      - 3,504 first pass, 0 at the end
      - 0
      - 865,735 (low-power)
+   * - r18_speed_grade, analysis
+     - 177521f
+     - route of oshun_cpd_lp's flow without power recovery, timed at
+       6.25 ns (make speed-analysis LEVEL=unrecovered); +0.739 at 7.518 ns
+     - -0.529 (flow)
+     - -45.763 (flow)
+     - +0.128 (flow)
+     - -
+     - -
+     - -
+   * - r18_speed_grade, synthesis at 6.25 ns
+     - 177521f
+     - route of oshun_cpd_fast without the speed patch
+     - +0.167 (flow)
+     - 0.000
+     - +0.124 (flow)
+     - -
+     - -
+     - -
+   * - r18_speed_grade, first full sign-off
+     - working build
+     - whole sign-off of oshun_cpd_fast with the speed patch, all checks
+       passed but the record; the scan shift then failed (spare reg_clk
+       flops on the synchronizer's output)
+     - +0.300
+     - 0.000
+     - +0.067
+     - -
+     - 0
+     - 884,732
