@@ -736,8 +736,8 @@ named in the README.
        sign-off, and the flop count of each stage in the record
      - closed: synthesis at 6.25 ns and two restructurings closed the
        level with no added flop (6,380 registers as at release 2.3); the
-       chains are 7.4% over the mean, and the power check gave 37.09 mW
-       in the working build (record figure in the README)
+       chains are 7.4% over the mean, and the record run's power check
+       gave 36.730 mW against the 39.9 mW goal
    * - FS-3
      - The constraints give rst_n half the clk period and reg_rst_n half
        the reg_clk period, 3.759 and 7.518 ns at 133 MHz, which the
@@ -751,7 +751,7 @@ named in the README.
        keep their nanoseconds.
      - sign-off's port budget checks at the new level and the integration
        check with two copies at 160 MHz
-     - closed: both passed with the 133 MHz budgets
+     - closed: both passed with the 133 MHz budgets in the record run
    * - FS-4
      - A stage is added in the reduction tree. The group accumulator's gate
        is enabled by tree_valid, and held high one edge longer it still
@@ -767,6 +767,6 @@ named in the README.
        edges. The level added no stage, so no enable moved.
      - the locked bench (rule M9 and the residual) on the RTL and both
        netlists, and the activity check at the new level
-     - closed: no load condition moved; the activity check passed on all 24
-       gates and the read check on 6 at the new level, and the bench passed
-       on the RTL and both netlists
+     - closed: no load condition moved; in the record run the activity
+       check passed on all 24 gates and the read check on 6 at the new
+       level, and the bench passed on the RTL and both netlists

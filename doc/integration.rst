@@ -694,9 +694,10 @@ What the chip provides
 Sign-off state
 ==============
 
-Release 2.0 is signed off at all three levels, the frozen release 1.1
-design, the ECO level of release 1.2 and the compact derivative, in the whole
-sign-off that the README names, and the derivative also in its release run.
-Release 1.3's release runs of the two released levels stand, since neither
-level changed. The sign-off's pending list is empty. The README lists what stays untested. The slow and fast SPEF views
-differ only by the extraction's rounding, as stated above.
+Release 2.4 is signed off at all six levels, the frozen release 1.1 design,
+the ECO level of release 1.2, the compact derivative's revision B, its
+metal-only ECO of release 2.2, the low-power level of release 2.3 and the
+speed grade, in the whole sign-off that the README names, and each level in
+its release run. The sign-off's pending list is empty. The README lists what
+stays untested. The slow and fast SPEF views differ only by the extraction's
+rounding, as stated above.

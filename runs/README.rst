@@ -253,3 +253,13 @@ a figure that the run did not produce.
      - -
      - 0
      - 884,732
+   * - r18_speed_grade
+     - 177521f
+     - whole sign-off of all six levels and release runs of each;
+       oshun_cpd_fast at 6.25 ns and 36.73 mW
+     - +0.187 (speed grade)
+     - 0.000
+     - +0.117
+     - 4,336 first pass, 1 track at its last report (router clean)
+     - 0
+     - 883,132 (speed grade)

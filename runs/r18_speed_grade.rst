@@ -291,7 +291,66 @@ figures of 137 pins changed.
 Sign-off runs
 -------------
 
-The record and release runs are added below when they end.
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 177521f with an
+empty HOME rebuilt all six levels and ran the sign-off command and the own
+checks of each, and exited 0 after 9,225 s::
+
+    SIGNOFF PASS oshun_cpd: 31 passed; not applicable: frozen, levels, record
+    SIGNOFF PASS oshun_cpd_eco1: 32 passed; not applicable: levels, record
+    SIGNOFF PASS oshun_cpd_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS oshun_cpd_compact_eco2: 32 passed; not applicable: levels, record
+    SIGNOFF PASS oshun_cpd_lp: 31 passed; not applicable: frozen, levels, record
+    SIGNOFF PASS oshun_cpd_fast: 31 passed; not applicable: frozen, levels, record
+
+The speed grade's figures::
+
+    figures: bench_stall_cycles=0 bench_update_cycles=4168 synth_cells=44936
+      cell_area_um2=8.8313e+05 power_mw=36.73 period_ns=6.25
+      setup_slack_ns=0.18671 hold_slack_ns=0.1172
+
+Every own check passed at every level. At the speed grade: the floorplan
+check with no target missed, the equivalence proof of the layout netlist
+against the level's RTL, the scan shift through all eight chains, the
+four-state reset check with test_mode low and high, the integration check
+with two copies at 160 MHz at both corners, the clock targets, the activity
+and read checks in the workload and planner runs, the abstract against
+views/lp (181 of 181 pins drawn alike) and the spare branches (largest
+0.1464 mW). The final DEFs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Level
+     - MD5 of the final DEF
+     - Against
+   * - oshun_cpd
+     - f378d38d61f73f9982dec54eba689223
+     - equal to release 2.3
+   * - oshun_cpd_eco1
+     - eceba7c60ac7b0520891599cbfb9616e
+     - equal to release 2.3
+   * - oshun_cpd_compact (revision B)
+     - c3d7bbed11e688400ffd2da8190e2aa8
+     - equal to release 2.3
+   * - oshun_cpd_compact_eco2
+     - 7e357ba4c5af21d4619f70c93b957828
+     - equal to release 2.3
+   * - oshun_cpd_lp
+     - 32496364bb04f4eddda0766ac3275670
+     - equal to release 2.3
+   * - oshun_cpd_fast
+     - 99e332b055e87ce1562f57f147fbc0c4
+     - equal to the working build
+
+runs/signoff.csv gained the speed grade's row. ``signoff run --release``
+gave SIGNOFF PASS at each level: the five earlier levels in the working
+build of the same design commit (32, 33, 31, 33 and 32 passed), and the
+speed grade on the record run's checkout (32 passed) and in the
+working build (32 passed).
+
+CI (``.ci/run``) on a clean clone of 177521f with an empty HOME passed 46
+steps with 0 failures in 800 s, while the record run shared the machine.
 
 Not run or left open
 --------------------
