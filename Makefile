@@ -207,6 +207,7 @@ include flow/eco.mk
 include flow/compact.mk
 include flow/eco2.mk
 include flow/masks.mk
+include flow/commit_reset.mk
 include flow/lp.mk
 include flow/activity.mk
 include flow/fast.mk

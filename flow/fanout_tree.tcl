@@ -142,17 +142,21 @@ proc build_fanout_tree {net prefix} {
 }
 
 # The net behind a reset synchronizer's test-mode select, which reaches the
-# domain's flops
+# domain's flops. The select follows the last stage, the second of a two-stage
+# chain and the fourth of the core reset's chain where that has four.
 proc reset_tree_net {synchronizer} {
   set block [ord::get_db_block]
   set stage ""
+  set last 0
   foreach inst [$block getInsts] {
-    if {[string match "$synchronizer.stage2*" [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+    if {[regexp "^[string map {. \\.} $synchronizer]\\.stage(\\d+)" [$inst getName] -> number]
+        && [$inst findITerm Q] ne "NULL" && $number > $last} {
       set stage $inst
+      set last $number
     }
   }
-  if {$stage eq ""} {
-    error "no second stage in $synchronizer"
+  if {$last < 2} {
+    error "no second or later stage in $synchronizer"
   }
   # Placement may buffer the synchronizer's output ahead of the select, so
   # the search looks through buffers.

@@ -1,11 +1,12 @@
-# 160 MHz speed grade, oshun_cpd_fast: release 2.3's RTL with the speed
-# patch, through the frozen flow's stages in a build folder of its own, with
-# the low-power level's outline, pin plan, regions, spare plan and spare gates
+# 160 MHz speed grade, oshun_cpd_fast: release 2.3's RTL with the commit and
+# core reset repair and the speed patch, through the frozen flow's stages in
+# a build folder of its own, with the low-power level's outline, pin plan,
+# regions, spare plan and spare gates
 
 FAST_DIR := $(BUILD_DIR)/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_PATCHES := $(wildcard eco/fast/rtl.patch)
-FAST_RTL_FILES = $(subst $(ECO_SRC)/,$(FAST_SRC)/,$(ECO_RTL_FILES))
+FAST_RTL_FILES = $(subst $(ECO_SRC)/,$(FAST_SRC)/,$(ECO_RTL_FILES)) $(FAST_SRC)/$(COMMIT_RESET_RTL_FILE)
 FAST_SETTINGS := flow/fast_settings.tcl
 FAST_SDC := constraints/oshun_cpd_fast.sdc
 FAST_LEVEL_SCRIPTS := flow/lp_settings.tcl flow/compact_settings.tcl flow/spare_gates.tcl flow/clock_gate_centroids.tcl flow/tie_chains.tcl

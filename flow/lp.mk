@@ -1,11 +1,12 @@
 # Low-power derivative, oshun_cpd_lp: the fixed RTL of release 2.2 with the
-# power patch, through the frozen flow's stages in a build folder of its own,
-# with the compact derivative's outline, pin plan, regions and spare plan
+# power patch and the commit and core reset repair, through the frozen flow's
+# stages in a build folder of its own, with the compact derivative's outline,
+# pin plan, regions and spare plan
 
 LP_DIR := $(BUILD_DIR)/lp
 LP_SRC := $(LP_DIR)/src
-LP_PATCHES := $(wildcard eco/lp/rtl.patch)
-LP_RTL_FILES = $(subst $(ECO_SRC)/,$(LP_SRC)/,$(ECO_RTL_FILES))
+LP_PATCHES := eco/lp/rtl.patch $(COMMIT_RESET_PATCHES)
+LP_RTL_FILES = $(subst $(ECO_SRC)/,$(LP_SRC)/,$(ECO_RTL_FILES)) $(LP_SRC)/$(COMMIT_RESET_RTL_FILE)
 LP_SETTINGS := flow/lp_settings.tcl
 LP_SDC := constraints/oshun_cpd_lp.sdc
 LP_POWER_SOURCES := signoff/compact_power_sources.toml
@@ -72,25 +73,36 @@ lp-spare-branches: $(LP_SRC)/patched
 	cat $(LP_DIR)/power/spare_branches.rpt
 
 # Proof of the power RTL against release 2.2's: its synthesized netlist
-# against the release 2.2 RTL, with every clock gate read as the enable of
-# its registers. Only a decided proof passes.
+# against the release 2.2 RTL with the same commit and core reset repair,
+# with every clock gate read as the enable of its registers. Only a decided
+# proof passes.
 LP_PROVE_DIR := $(LP_DIR)/prove
 LP_LATE_DIR := $(LP_PROVE_DIR)/late
 LP_LATE_RTL_FILES = $(subst $(LP_SRC)/,$(LP_LATE_DIR)/src/,$(LP_RTL_FILES))
+LP_REFERENCE_SRC := $(LP_PROVE_DIR)/reference
+LP_REFERENCE_PATCHES := eco/commit_reset/rtl.patch
+LP_REFERENCE_RTL_FILES = $(subst $(ECO_SRC)/,$(LP_REFERENCE_SRC)/,$(ECO_RTL_FILES)) $(LP_REFERENCE_SRC)/$(COMMIT_RESET_RTL_FILE)
 
 .PHONY: lp-prove lp-prove-fails
 
-lp-prove: $(LP_SRC)/patched
+$(LP_REFERENCE_SRC)/patched: $(ECO2_SRC)/patched $(call inputs,lp_reference,$(LP_REFERENCE_PATCHES))
+	rm -rf $(LP_REFERENCE_SRC)
+	mkdir -p $(LP_REFERENCE_SRC)
+	cp -r $(ECO2_SRC)/rtl $(LP_REFERENCE_SRC)/
+	for patch in $(LP_REFERENCE_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LP_REFERENCE_SRC) < $$patch || exit 1; done
+	touch $@
+
+lp-prove: $(LP_SRC)/patched $(LP_REFERENCE_SRC)/patched
 	$(LP_MAKE) synth
-	$(call prove_against,$(LP_PROVE_DIR)/power_rtl,$(ECO2_RTL_FILES),$(LP_DIR)/synth/$(DESIGN).v,$(LP_DIR)/synth/stages)
+	$(call prove_against,$(LP_PROVE_DIR)/power_rtl,$(LP_REFERENCE_RTL_FILES),$(LP_DIR)/synth/$(DESIGN).v,$(LP_DIR)/synth/stages)
 
 # A sum gate that stays closed in a block's first period must fail the proof
 # with a difference, not with an undecided end.
-lp-prove-fails: $(LP_SRC)/patched
+lp-prove-fails: $(LP_SRC)/patched $(LP_REFERENCE_SRC)/patched
 	rm -rf $(LP_LATE_DIR)
 	mkdir -p $(LP_LATE_DIR)/src
 	cp -r $(LP_SRC)/rtl $(LP_LATE_DIR)/src/
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LP_LATE_DIR)/src < tests/faults/lp_sum_gate_late.patch
 	$(MAKE) --no-print-directory BUILD_DIR=$(LP_LATE_DIR) RTL_FILES="$(LP_LATE_RTL_FILES)" synth
-	status=0; $(call prove_against,$(LP_LATE_DIR)/proof,$(ECO2_RTL_FILES),$(LP_LATE_DIR)/synth/$(DESIGN).v,$(LP_LATE_DIR)/synth/stages) || status=$$?; \
+	status=0; $(call prove_against,$(LP_LATE_DIR)/proof,$(LP_REFERENCE_RTL_FILES),$(LP_LATE_DIR)/synth/$(DESIGN).v,$(LP_LATE_DIR)/synth/stages) || status=$$?; \
 	  test $$status -eq 1

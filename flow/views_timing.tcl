@@ -17,24 +17,32 @@ write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
 # Test mode
-# test_mode is freed so that the model gives it setup and hold. Its bypass
-# muxes also pass the raw reset pins, which only shift mode times, so their
-# arcs from the raw resets stay cut.
+# test_mode is freed so that the model gives it setup and hold. The logic it
+# selects also passes the raw reset pins, which only shift mode times, so
+# every arc from a raw reset pin past its synchronizer's first stage stays
+# cut.
 unset_case_analysis [get_ports test_mode]
-set nets [get_nets -of_objects [get_ports test_mode]]
-while {[llength $nets]} {
-  set next {}
-  foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
-    set cell [get_property $pin instance]
-    if {[string match sg13g2_buf* [get_property $cell ref_name]]} {
-      lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    } elseif {[string match sg13g2_mux2* [get_property $cell ref_name]]} {
-      set_disable_timing -from A1 -to X $cell
-    } else {
-      error "test_mode reaches [get_full_name $pin], which is no bypass mux"
+foreach port $reset_ports {
+  set nets [get_nets -of_objects [get_ports $port]]
+  set first_stages 0
+  while {[llength $nets]} {
+    set next {}
+    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+      set cell [get_property $pin instance]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_buf* $master]} {
+        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[string match {*.stage1*} [get_full_name $cell]]} {
+        incr first_stages
+      } else {
+        set_disable_timing -from [get_property $pin lib_pin_name] $cell
+      }
     }
+    set nets $next
   }
-  set nets $next
+  if {$first_stages != 1} {
+    error "$port reaches $first_stages synchronizer first stages, expected 1"
+  }
 }
 
 # Liberty model

@@ -66,10 +66,14 @@ step compact-signoff-early make compact-early
 step compact-floorplan make compact-check-floorplan
 step compact-floorplan-fails make compact-check-floorplan-fails
 
-# The low-power level: the power patch on the release 2.2 sources, its sign-off
-# function checks, the proof of its RTL against release 2.2's, the activity
-# check of its clock gates, and its flow through global placement
+# The low-power level: the power patch and the commit and core reset repair
+# on the release 2.2 sources, the repair's model and cases, its sign-off
+# function checks, the proof of its RTL against release 2.2's with the same
+# repair, the activity check of its clock gates, and its flow through global
+# placement
 step lp-sources make lp-src
+step lp-model-self-test python3 build/lp/src/model/oshun_model.py --self-test
+step lp-cases-current python3 build/lp/src/model/gen_cases.py --check
 step lp-signoff-function signoff run signoff/oshun_cpd_lp.toml --only lock,design,bench -j 8 --out build/ci/lp_function
 step lp-proof make lp-prove
 step lp-proof-fails make lp-prove-fails

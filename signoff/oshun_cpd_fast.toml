@@ -1,5 +1,6 @@
 # oshun-cpd release 2.4: the 160 MHz speed grade, the low-power level's
-# function from RTL with its speed changes, in the compact outline
+# function from RTL with its speed changes, in the compact outline, laid out
+# again in release 2.5 with the commit and core reset repair
 include = ["signoff/oshun_cpd_fast.limits.toml", "signoff/compact_power_sources.toml"]
 design = "eco/fast/design.json"
 patience = 4
@@ -115,6 +116,39 @@ built = "build/fast/views/oshun_cpd_pins.rst"
 [[fault]]
 name = "fast_fit_not_conjugated"
 patch = "tests/faults/fast_fit_not_conjugated.patch"
+build = "make fast-src"
+fails = "bench"
+needs = ["build/fast/src/tests/cases/*"]
+
+# Each part of the commit and core reset repair undone must fail the bench:
+# the live list loaded again, the acknowledge after the load again, an
+# acknowledge that a core reset does not clear, and the register domain
+# seeing the core reset only when it takes effect. The faults edit the
+# repair's patch, so the patched copy is made again.
+[[fault]]
+name = "commit_live_list"
+patch = "tests/faults/commit_live_list.patch"
+build = "make fast-src"
+fails = "bench"
+needs = ["build/fast/src/tests/cases/*"]
+
+[[fault]]
+name = "commit_late_ack"
+patch = "tests/faults/commit_late_ack.patch"
+build = "make fast-src"
+fails = "bench"
+needs = ["build/fast/src/tests/cases/*"]
+
+[[fault]]
+name = "reset_seen_at_effect"
+patch = "tests/faults/reset_seen_at_effect.patch"
+build = "make fast-src"
+fails = "bench"
+needs = ["build/fast/src/tests/cases/*"]
+
+[[fault]]
+name = "commit_ack_kept_in_reset"
+patch = "tests/faults/commit_ack_kept_in_reset.patch"
 build = "make fast-src"
 fails = "bench"
 needs = ["build/fast/src/tests/cases/*"]

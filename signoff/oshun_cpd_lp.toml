@@ -1,6 +1,7 @@
 # oshun-cpd release 2.3: the low-power derivative, release 2.2's function
 # from RTL with clock gates on rarely loaded registers and on the spare flops,
-# in the compact outline
+# in the compact outline, laid out again in release 2.5 with the commit and
+# core reset repair
 include = ["signoff/oshun_cpd_lp.limits.toml", "signoff/compact_power_sources.toml"]
 design = "eco/lp/design.json"
 patience = 4
@@ -116,6 +117,39 @@ built = "build/lp/views/oshun_cpd_pins.rst"
 [[fault]]
 name = "lp_sum_gate_closed"
 patch = "tests/faults/lp_sum_gate_closed.patch"
+build = "make lp-src"
+fails = "bench"
+needs = ["build/lp/src/tests/cases/*"]
+
+# Each part of the commit and core reset repair undone must fail the bench:
+# the live list loaded again, the acknowledge after the load again, an
+# acknowledge that a core reset does not clear, and the register domain
+# seeing the core reset only when it takes effect. The faults edit the
+# repair's patch, so the patched copy is made again.
+[[fault]]
+name = "commit_live_list"
+patch = "tests/faults/commit_live_list.patch"
+build = "make lp-src"
+fails = "bench"
+needs = ["build/lp/src/tests/cases/*"]
+
+[[fault]]
+name = "commit_late_ack"
+patch = "tests/faults/commit_late_ack.patch"
+build = "make lp-src"
+fails = "bench"
+needs = ["build/lp/src/tests/cases/*"]
+
+[[fault]]
+name = "reset_seen_at_effect"
+patch = "tests/faults/reset_seen_at_effect.patch"
+build = "make lp-src"
+fails = "bench"
+needs = ["build/lp/src/tests/cases/*"]
+
+[[fault]]
+name = "commit_ack_kept_in_reset"
+patch = "tests/faults/commit_ack_kept_in_reset.patch"
 build = "make lp-src"
 fails = "bench"
 needs = ["build/lp/src/tests/cases/*"]

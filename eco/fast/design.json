@@ -15,7 +15,8 @@
     "build/fast/src/rtl/oshun_planner.sv",
     "build/fast/src/rtl/oshun_mbist.sv",
     "build/fast/src/rtl/oshun_regs.sv",
-    "build/fast/src/rtl/oshun_cpd.sv"
+    "build/fast/src/rtl/oshun_cpd.sv",
+    "build/fast/src/rtl/oshun_core_reset_sync.sv"
   ],
   "inc": [],
   "clocks": [

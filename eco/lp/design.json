@@ -15,7 +15,8 @@
     "build/lp/src/rtl/oshun_planner.sv",
     "build/lp/src/rtl/oshun_mbist.sv",
     "build/lp/src/rtl/oshun_regs.sv",
-    "build/lp/src/rtl/oshun_cpd.sv"
+    "build/lp/src/rtl/oshun_cpd.sv",
+    "build/lp/src/rtl/oshun_core_reset_sync.sv"
   ],
   "inc": [],
   "clocks": [
