@@ -10,7 +10,7 @@
 #   set oshun_corner slow
 
 # Mean clock arrival at the registers of a copy after its clock pin, in ns
-set oshun_insertion {slow {clk 1.816 reg_clk 1.857} fast {clk 0.806 reg_clk 0.791}}
+set oshun_insertion {slow {clk 1.842 reg_clk 1.859} fast {clk 0.807 reg_clk 0.793}}
 set oshun_clk_insertion [dict get $oshun_insertion $oshun_corner clk]
 set oshun_reg_clk_insertion [dict get $oshun_insertion $oshun_corner reg_clk]
 

@@ -10,7 +10,7 @@
 #   set oshun_corner slow
 
 # Mean clock arrival at the registers of a copy after its clock pin, in ns
-set oshun_insertion {slow {clk 1.822 reg_clk 1.876} fast {clk 0.799 reg_clk 0.801}}
+set oshun_insertion {slow {clk 1.879 reg_clk 1.953} fast {clk 0.821 reg_clk 0.836}}
 set oshun_clk_insertion [dict get $oshun_insertion $oshun_corner clk]
 set oshun_reg_clk_insertion [dict get $oshun_insertion $oshun_corner reg_clk]
 
