@@ -770,3 +770,136 @@ named in the README.
      - closed: no load condition moved; in the record run the activity
        check passed on all 24 gates and the read check on 6 at the new
        level, and the bench passed on the RTL and both netlists
+
+Review of release 2.5
+=====================
+
+Two faults were found at the ports of oshun_cpd_lp and oshun_cpd_fast with
+legal inputs, and they come from RTL that every level shared (rows RC-1 and
+RC-2). Release 2.5 repairs both at those two levels. One reviewer, who had no
+part in the repair, then read the requirements, the plan's section on the
+repair and the interface document, worked cases through the repair edge by
+edge at both phases of reg_clk, and showed the faults in rows RC-3 to RC-9.
+In the status, the sign-off runs are those of release 2.5 named in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - RC-1
+     - The commit takes the settings at E but reads list entry l at E + l
+       from the register-domain flops. A forced commit meets a LINE write
+       with its handshake at E + 8, and the lane of entry 31 takes the new
+       bin. A register-domain reset at E + 3 clears entries 3 to 31 before
+       they are read, the loop runs on with three lines, and STATUS shows
+       nothing. A commit request written at E + 13, after that reset, is
+       cleared by the acknowledge at E + 35 and never served.
+     - high
+     - The sequencer copies all 32 entries into core flops at every block
+       end, with the settings, and the lanes load from the copy. The
+       acknowledge follows at once, only for a request sampled at E, so
+       COMMIT_PENDING clears at the reg_clk edge among E + 1 and E + 2. The
+       earlier levels keep the fault as stated behaviour.
+     - bench runs commit_forced_write (a LINE write at every edge from E to
+       E + 36, both phases), commit_reg_reset (a register-domain reset at
+       every edge from E + 1 to E + 36) and commit_reg_reset_request (the
+       same, then a new request), on the RTL and both netlists at both
+       levels, and the faults commit_live_list and commit_late_ack
+     - @RC1@
+   * - RC-2
+     - A core-side ready rises at the last reg_clk edge up to R, from the
+       core reset as seen one reg_clk edge before the handshake, so a CTRL
+       write or a STATUS or PLAN_INFO read completes at R + 1 or R + 2,
+       inside the reset, with OKAY, and a start in it is lost. The
+       requirements allow no transfer into logic in reset.
+     - medium
+     - The core reset synchronizer has four stages, and the register port
+       takes a view from stages 2 to 4, on from R - 2 until X. Core-side
+       handshakes then fall at R at the latest or after X. R moves two clk
+       edges later after the pin. The earlier levels keep the fault.
+     - bench run reset_transfers (CTRL, STATUS and PLAN_INFO accesses with
+       their ready placed at R - 3 to R, both phases, pins low for 1 to 12
+       cycles), the reset_core, reset_update and reset_planner placements,
+       and the fault reset_seen_at_effect
+     - @RC2@
+   * - RC-3
+     - Leaving test mode two edges after rst_n rose, stages 3 and 4 still
+       hold the reset, so the core reset returns between clock edges and
+       CORE_RESET_SEEN is set. Entering test mode one edge after the pin
+       fell clears the core between edges while the planner's list write
+       may be loading.
+     - medium
+     - test_mode may change only while rst_n has held one level for four
+       clk edges at these levels, as many as its synchronizer has stages.
+       The plan, the interface document and the integration notes state
+       it. No case breaks the rule on purpose, since the outcome of a
+       broken rule is not specified.
+     - the bench's test-mode cases, which change test_mode only with both
+       pins steady for hundreds of cycles
+     - @RC3@
+   * - RC-4
+     - A start in a write with its handshake at R - 1 or R is still lost
+       with OKAY, since the core samples its pulse at R or later.
+     - medium
+     - None. The register domain takes such a transfer before the core
+       reset acts, and a start that meets a core reset is lost or cut
+       wherever the port sees the reset, so more stages would only move the
+       loss earlier and add reset latency. CORE_RESET_SEEN reports it, and
+       the host's poll loop ends.
+     - bench runs reset_planner and reset_transfers, which place the start
+       at each edge from R - 2 to R at both phases and run the poll loop
+     - @RC4@
+   * - RC-5
+     - A core reset that takes effect at E + 1, with reg_clk rising at E,
+       clears the acknowledge before any reg_clk edge sees it, so
+       COMMIT_PENDING stays set, and CONFIG, CARRIER and LINE writes are
+       refused, until the forced commit after the reset. With the other
+       phase it clears at E + 1. The documents gave E + 1 or E + 2 without
+       this case.
+     - low
+     - The interface document's rows for a commit state the case. The
+       settings in force after the forced commit are the same either way.
+     - the documents only. No bench run places a core reset at E + 1 or
+       E + 2 of a requested commit
+     - @RC5@
+   * - RC-6
+     - The repair adds 290 clk flops. With 600 more under the speed grade's
+       cap, the longest chain would be 10.1% over the mean.
+     - low
+     - The cap counts the repair's 290 flops, so 310 are left at
+       oshun_cpd_fast.
+     - the floorplan and scan check's chain balance at both levels
+     - @RC6@
+   * - RC-7
+     - The new clock gate of the list copy is not in the activity check, so
+       a gate that opens too often shows in no check.
+     - low
+     - The gate and its load condition (block_done) are listed.
+     - the activity check at both levels
+     - @RC7@
+   * - RC-8
+     - The plan rejects loading the line slots at once for its 288 wires
+       out of the southwest group, but the copy takes 288 wires from the
+       same line flops.
+     - low
+     - The copy's wires end at flops that placement may put beside the line
+       flops, and only the 14-bit load bus reaches the lanes. The plan says
+       so, and the routed layouts give the figures.
+     - global route overflow and DRC of both layouts
+     - @RC8@
+   * - RC-9
+     - The build took the repair's model, bench and case patches only where
+       they existed, so a missing patch would run release 2.2's
+       expectations without an error.
+     - medium
+     - The patches are named without a wildcard, so a missing one stops the
+       build. The repair's bench, model and case patches are in place.
+     - every build of the two levels' sources
+     - @RC9@

@@ -462,8 +462,10 @@ Resets
 
 rst_n resets the core and reg_rst_n the register domain. Both come from the
 chip's reset controller, are independent and may be asserted at any time.
-Each is synchronized inside the macro in assertion and release by two flops
-on its own clock, and must stay low for at least two cycles of that clock.
+Each is synchronized inside the macro in assertion and release by flops on
+its own clock, two for reg_rst_n and for rst_n four at oshun_cpd_lp and
+oshun_cpd_fast and two at the earlier levels, and must stay low for at least
+two cycles of that clock.
 The pins are timed like data, with half a period of their clock outside
 (3.759 ns for rst_n, 7.518 ns for reg_rst_n). What each reset alone does is
 in *oshun-cpd ports and registers*. A usual power-up asserts both, releases
@@ -658,9 +660,11 @@ use scan_en and test_mode must be low.
 With test_mode high a reset takes effect as its pin falls and ends as it
 rises, with no synchronizer, so the test program can reset the macro
 directly, for example before capture. The chip's test controller must change
-test_mode only while rst_n and reg_rst_n have held one level for at least two
-cycles of their own clocks. A change within that window moves the internal
-reset of a domain by up to two edges.
+test_mode only while rst_n and reg_rst_n have held one level for at least as
+many cycles of their own clocks as their synchronizers have stages (four for
+rst_n at oshun_cpd_lp and oshun_cpd_fast, two otherwise). A change within that
+window moves the internal reset of a domain by up to that many edges, and at
+the four-stage levels it can clear the core between clock edges.
 
 .. list-table::
    :header-rows: 1

@@ -141,10 +141,13 @@ second-order map, again ascending, up to 32 in all. The bin of a code is
 
 For example, carriers at 111 MHz and 117 MHz (codes 444 and 468) beat at 6 MHz,
 code 24, which gives bin 140. The planner walks one triple per cycle, and a
-triple with l = j also stands for the pair (i, j). The 45,760 triples of 64
-carriers take as many cycles, and the scan and the list write add a few
-hundred. At the end the planner writes all 32 LINE entries (the listed lines
-first, the rest invalid), sets PLAN_INFO to the count and sets COMMIT pending.
+triple with l = j also stands for the pair (i, j). Every run walks all 45,760
+triples of the 64 slots, whatever their VALID bits, and the scan and the list
+write add a few hundred cycles. A STATUS read first returns PLAN_DONE 1 with
+its handshake 45,904 to 46,384 cycles after that of the start, depending on
+the number of lines listed. At the end the planner writes all 32 LINE entries
+(the listed lines first, the rest 0), sets PLAN_INFO to the count and sets
+COMMIT pending.
 
 Number formats and arithmetic
 =============================
@@ -282,15 +285,19 @@ Swap
    With S = 2 x 256 x GROUPS + 64 = 4,160 at four lanes, reads sampled at
    edges >= E + S use the new synthesis bank, and reads sampled at edges
    <= E + S - 1 use the old one. The bank selection flop loads at edge
-   E + S - 1, and UPDATE_COUNT increments with the swap. The pipeline depth of
-   the passes is free below S, so registers added during timing closure never
-   move the swap.
+   E + S - 1, and UPDATE_COUNT increments at the same edge, so a STATUS read
+   with its handshake at E + S or later returns the new count. The pipeline
+   depth of the passes is free below S, so registers added during timing
+   closure never move the swap.
 
 Commit
    The commit is decided at edge E from the commit request as sampled at that
-   edge. It copies the settings, loads all 32 list entries into the lanes,
-   clears the amplitudes and clears both synthesis valid flags, so that reads
-   sampled at edges >= E + 2 return zero. It discards the finished block, and
+   edge. It copies the settings, loads all 32 list entries into the lanes at
+   E + 1 to E + 32, clears the amplitudes and clears both synthesis valid
+   flags, so that reads sampled at edges >= E + 2 return zero. At
+   ``oshun_cpd_lp`` and ``oshun_cpd_fast`` the list is copied at E with the
+   settings, and the earlier levels read entry l at E + l (see `Commit and
+   core reset repair`_). It discards the finished block, and
    no update runs for it. The first block end after a core reset always
    commits (forced), which reloads the list that survived in the register
    domain. Until then the shadow settings hold their reset values (loop
@@ -332,9 +339,14 @@ A commit is requested by writing CTRL.COMMIT after the last write of a new
 list or new settings, and the planner requests one when it finishes. While the
 request is pending or the planner runs, writes to CONFIG, CARRIER and LINE are
 refused with SLVERR, so a commit never copies a half-written list or
-half-changed settings. The core acknowledges the request after it has copied
-the list, and the pending bit clears. A typical sequence writes LINE[0] to LINE[31] and CONFIG, writes
-CTRL = 0x2, and then polls STATUS until COMMIT_PENDING reads 0.
+half-changed settings. The core acknowledges the request once it has the
+list, and the pending bit clears at a fixed edge after the block end E. At
+``oshun_cpd_lp`` and ``oshun_cpd_fast`` the list is copied at E and
+COMMIT_PENDING clears at the reg_clk edge among E + 1 and E + 2. The earlier
+levels read the list over E + 1 to E + 32, and the pending bit clears at the
+reg_clk edge among E + 35 and E + 36. A typical sequence writes LINE[0] to
+LINE[31] and CONFIG, writes CTRL = 0x2, and then polls STATUS until
+COMMIT_PENDING reads 0.
 
 After a core reset the first block end commits whether or not a request is
 pending, because the lanes lost their lines and the register domain kept them.
@@ -389,14 +401,19 @@ host must start again after a core reset. Release 2.2 fixes it at one level
 only, ``oshun_cpd_compact_eco2``, a metal-only ECO on revision B of the
 compact derivative (see `Compact derivative`_).
 
-The fix cannot be a refusal at the handshake. The register domain sees a core
-reset only through the synchronizer's output, at R + 1 or R + 2 of the clk
-edge R at which the reset takes effect, depending on the phase of reg_clk. A
+The fix cannot be a refusal at the handshake. At this level the register
+domain sees a core reset only through the synchronizer's output, at R + 1 or
+R + 2 of the clk edge R at which the reset takes effect, depending on the
+phase of reg_clk. A
 start whose write has its handshake at R - 1 reaches the core at R and is lost
 there, and one at R - 2 starts a run that the reset cuts an edge later, while
 the write has long been answered. An earlier view of the reset would need the
 synchronizer's first stage, which must drive nothing but the second, and with
-test_mode high there is no synchronizer at all.
+test_mode high there is no synchronizer at all. Release 2.5 gets that view at
+``oshun_cpd_lp`` and ``oshun_cpd_fast`` from a longer synchronizer, so that
+there no core-side transfer completes inside the reset (see `Commit and core
+reset repair`_). The flag stays as the report of a start that a reset lost or
+cut.
 
 So the level reports the reset instead. A register-domain flop, core_reset_seen,
 is set at every reg_clk edge that samples the core in reset and is cleared by
@@ -699,7 +716,10 @@ window of the register flops, which could then store a wrong entry or go
 metastable. With the assertion synchronized to clk, those flops clear on one
 clk edge, which the register domain sees as a clean write or no write.
 reg_rst_n is synchronized on reg_clk for the same reason in the other
-direction.
+direction. At ``oshun_cpd_lp`` and ``oshun_cpd_fast`` the core reset passes
+``oshun_core_reset_sync`` instead, four flops on clk, whose second to fourth
+stages also tell the register port of a core reset two edges before it takes
+effect (see `Commit and core reset repair`_).
 
 test_mode selects the raw pins instead. With test_mode high, as in scan test,
 rst_n clears the core and reg_rst_n the register domain as soon as the pin
@@ -708,7 +728,9 @@ Everything else that the interface document gives for a reset holds, and only
 the delays from the pin change. test_mode drives nothing but the two reset
 multiplexers, since scan_en alone drives the clock gates' test enables and the
 wrappers' hold of the memory enables. It may change only while both reset pins
-have held one level for at least two edges of their own clocks. Each
+have held one level for at least as many edges of their own clocks as their
+synchronizers have stages: two for reg_rst_n, and for rst_n four at
+``oshun_cpd_lp`` and ``oshun_cpd_fast`` and two at the earlier levels. Each
 synchronizer then already shows its pin, so the change moves no internal reset
 and no port, in either mode. In functional use test_mode must be low, because
 with it high a reset's release is not synchronized to its clock, and the
@@ -1619,14 +1641,18 @@ own. Four things change, none of them visible at the ports:
 * The repair stage sizes cells down where setup slack allows (`Power recovery
   by sizing`_).
 
-Everything else is exactly as in release 2.2. The ports behave as those of
-``oshun_cpd_compact_eco2`` cycle for cycle, every register keeps its
+Everything else is exactly as in release 2.2. The power changes keep the
+ports of ``oshun_cpd_compact_eco2`` cycle for cycle, every register keeps its
 next-state function, and every SRAM access is made at the same edge with the
 same address and data. The update latency, BIST and ID (0x4F530003) do not
-change, since software sees no difference. The outline, the pin plan
-(flow/compact_pin_plan.txt), the regions and the spare plan are revision B's.
-The bench of release 2.2 is locked and runs unchanged at this level, on the
-RTL and on both netlists.
+change with them, since software sees no difference. The outline, the pin
+plan (flow/compact_pin_plan.txt), the regions and the spare plan are revision
+B's. Release 2.5 then adds the repair of `Commit and core reset repair`_ as a
+fourth patch (eco/commit_reset/rtl.patch), which changes the commit's
+acknowledge, the core reset's edges and the core-side transfers around it,
+and nothing else at the ports. The bench of release 2.2 runs at this level
+with that repair's bench patch, which changes only the expectations that the
+repair changes, on the RTL and on both netlists.
 
 Power clock gates
 -----------------
@@ -1960,8 +1986,8 @@ Scan shift stays at 25 MHz, and the port budgets stay in nanoseconds (2.7,
 port's 7.5 ns is then 60% of its period.
 
 The level's sources are the low-power level's, the frozen RTL with the release
-1.2, 2.2 and 2.3 patches, and a fourth patch with the speed changes
-(eco/fast/rtl.patch). flow/fast.mk runs the frozen flow's stages in a build
+1.2, 2.2 and 2.3 patches and the release 2.5 repair, and a last patch with the
+speed changes (eco/fast/rtl.patch). flow/fast.mk runs the frozen flow's stages in a build
 folder of its own (``make fast-src``, ``make fast-route``, ``make
 fast-signoff``), and flow/fast_settings.tcl reads the low-power settings
 before its own.
@@ -1969,11 +1995,12 @@ before its own.
 What stays cycle for cycle
 --------------------------
 
-The ports behave as the low-power level's, and so as release 2.2's, on every
-cycle: the residual, the AXI responses, STATUS and ID (0x4F530003). Every SRAM
-access keeps rules M1 to M9 of `Memory access rules`_, the update latency in
-cycles is unchanged, and so are S and BIST. The release 2.2 bench is locked
-and runs unchanged at this level, on the RTL and on both netlists.
+The ports behave as the low-power level's on every cycle: the residual, the
+AXI responses, STATUS and ID (0x4F530003). Every SRAM access keeps rules M1
+to M9 of `Memory access rules`_, the update latency in cycles is unchanged,
+and so are S and BIST. Both levels carry the release 2.5 repair (`Commit and
+core reset repair`_), and the release 2.2 bench runs at this level with that
+repair's bench patch, on the RTL and on both netlists.
 
 Only the fit and synthesis passes may take added pipeline stages: the lanes'
 multipliers and combine, the correlation accumulators' adders, the amplitude
@@ -2093,9 +2120,11 @@ Three changes were taken, in the order that the plan sets:
 * Sizing in the repair stage at the new period, then power recovery by sizing
   down to a 0.2 ns margin, as at the low-power level.
 
-No pipeline register was needed, so the level adds no flop (6,380 as at the
-low-power level), the chains keep their lengths, and no gate's load condition
-moves. The lanes' quadrants keep the low-power level's width (460.8 um),
+No pipeline register was needed, so the speed patch adds no flop (6,380 as
+at release 2.3's low-power level), the chains keep their lengths, and no
+gate's load condition moves. The release 2.5 repair later adds 290 clk flops
+at both levels (`Commit and core reset repair`_), which count against the
+cap of 600. The lanes' quadrants keep the low-power level's width (460.8 um),
 although each lane has about 250 more cells after synthesis at 6.25 ns, so
 that the spare groups keep their sites. Clock arrival was left to the tree
 builder, since no fixed-cycle path needed it.
@@ -2147,3 +2176,116 @@ copies of the level's RTL: the sum gate's enable stuck at 1, and the changes
 of the low-power level's mutant survivors 27 and 90. The first fault must
 fail on u_fold.u_sum_gate, and the others on
 u_comb.g_bank[1].u_sram.u_rdata_gate and u_fold.g_slot[1].u_buffer_gate.
+
+Commit and core reset repair
+============================
+
+Two faults were found at the ports of ``oshun_cpd_lp`` and
+``oshun_cpd_fast`` with legal inputs, and they come from RTL that every level
+up to release 2.4 shares. Release 2.5 repairs both at the two levels that a
+chip can take, as new layouts of those levels from RTL. The four earlier
+levels keep their layouts as the sign-off record of their releases, and with
+them both faults (*oshun-cpd ports and registers*, section Faults of the
+earlier levels).
+
+The list copy
+-------------
+
+A commit took the settings at the block end E, but read the master list one
+entry a cycle through a combinational port on the register-domain flops, entry
+l at E + l, and loaded it into its lane at E + 1 + l. Nothing held those flops
+during the copy. With no request pending, as at the forced commit after a core
+reset, the list is not locked, so a host write after E reached every entry not
+yet read. A register-domain reset from E + 1 to about E + 32 cleared the
+entries not yet read, and the lanes loaded them as invalid, so the loop went
+on cancelling only the first few lines, with nothing in STATUS to show it. The
+acknowledge came at E + 34 and E + 35 whatever the register domain had done
+since, so it also cleared a request that the host wrote after such a reset.
+
+The update sequencer now copies the whole list, 32 entries of 9 bits, into
+core flops at every block end, at the same edge as the settings. The lanes
+load from that copy at E + 1 to E + 32 as before, and the amplitude and comb
+clears keep their edges, so nothing after E reaches the lanes before the next
+commit. Since the list is safe at E, the core acknowledges at once: the
+acknowledge is high in the two clk cycles after E, which one reg_clk edge
+sees whatever the phase, and only for a request that it sampled at E.
+COMMIT_PENDING therefore clears at the reg_clk edge among E + 1 and E + 2, and
+a request set at E or later, after a register-domain reset too, is served at
+the next block end. A forced commit with no request pending still sends no
+acknowledge. The update latency, the swap and the lanes' load edges do not
+change.
+
+A core reset that takes effect from E to E + 2 stops the acknowledge, and
+COMMIT_PENDING then clears only if a reg_clk edge saw it before the reset.
+Otherwise the request stays pending until the forced commit after the reset
+serves it, with the same settings in force either way (*oshun-cpd ports and
+registers*, section Requests that meet).
+
+The copy costs 288 clk flops behind one clock gate, which opens only at a
+block end (block_done), and the 32-to-1 multiplexer moves from the register
+domain into the core. Two other mends were weighed. Loading all 32 line slots
+at once at E + 1 would need no new flops, but each lane quadrant would then
+take 72 bits straight from the register domain's line flops, across the
+centre, where routing already sets closure. The copy's 288 inputs instead
+end at flops that placement is free to put beside the line flops, and only
+the 14 bits of the load bus travel to the lanes, as before. Locking the list
+in the register domain until the copy ends would still lose it to a
+register-domain reset, which the interface allows at any time.
+
+Core-side transfers around a core reset
+---------------------------------------
+
+The register port raises a ready one reg_clk cycle before the handshake, from
+a flop, because a path from the core reset to the port pins would not fit the
+output budget. It decided a core-side ready from the core reset as seen at
+that edge, and saw the reset only through the synchronizer's output, from
+R + 1 or R + 2. A ready that rose at the last reg_clk edge up to R therefore
+completed its transfer at R + 1 or R + 2, inside the reset, and a start in
+such a write was lost with OKAY. The requirements allow no transfer into logic
+in reset.
+
+To be refused, a ready that would complete after R must not rise at R - 1 or
+R, so the register port has to see the reset two clk edges before it takes
+effect, at both phases of reg_clk. The first stage of a synchronizer may drive
+nothing but the second, so the core reset synchronizer
+(``oshun_core_reset_sync``) now has four stages. The core takes the fourth,
+and the register port takes a view that is on while any of stages 2 to 4 is
+low, that is, from two clk edges before R until X. The view has no gap even
+for a one-cycle pin pulse, since the three stages overlap. A core-side ready
+then rises only at a reg_clk edge up to R - 2 or after X, so its handshake is
+at R at the latest, or at X + 3 or later. CORE_RESET_SEEN and STATUS bit 13
+take the same view, so the flag is set at R - 1 or R and a read at R - 1 or R
+already returns 1. The core reset now takes effect three clk edges after the
+first edge that samples rst_n low, two edges later than before, and ends in
+the same way. The register-domain reset keeps its two stages. With test_mode
+high both synchronizers are bypassed and the view is the raw pin, as at the
+earlier levels, so a ready that rose before the pin fell can still complete
+inside the reset. The macro is signed off with test_mode low, and the
+interface document states that case. Since stages 3 and 4 now lag the pin by
+up to four edges, test_mode may change only while rst_n has held one level
+for four clk edges at these levels, or the change could clear the core
+between clock edges.
+
+A start in a write with its handshake at R - 1 or R is still lost, because
+the core samples its pulse at R or later, and one at R - 2 starts a run that
+the reset cuts at R. Such a transfer is taken by the register domain, which
+is not in reset, before the core reset acts. A start that meets a core reset
+is lost or cut wherever the register port sees the reset, so more stages
+would only move the loss a few edges earlier, and CORE_RESET_SEEN still
+reports it to the host's poll loop.
+
+Cost and figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - oshun_cpd_lp
+     - oshun_cpd_fast
+     - Target
+   * - (measured at sign-off)
+     -
+     -
+     -

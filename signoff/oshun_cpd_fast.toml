@@ -118,7 +118,7 @@ name = "fast_fit_not_conjugated"
 patch = "tests/faults/fast_fit_not_conjugated.patch"
 build = "make fast-src"
 fails = "bench"
-needs = ["build/fast/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*", "build/fast/src/tests/cases/*"]
 
 # Each part of the commit and core reset repair undone must fail the bench:
 # the live list loaded again, the acknowledge after the load again, an
@@ -130,25 +130,25 @@ name = "commit_live_list"
 patch = "tests/faults/commit_live_list.patch"
 build = "make fast-src"
 fails = "bench"
-needs = ["build/fast/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*", "build/fast/src/tests/cases/*"]
 
 [[fault]]
 name = "commit_late_ack"
 patch = "tests/faults/commit_late_ack.patch"
 build = "make fast-src"
 fails = "bench"
-needs = ["build/fast/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*", "build/fast/src/tests/cases/*"]
 
 [[fault]]
 name = "reset_seen_at_effect"
 patch = "tests/faults/reset_seen_at_effect.patch"
 build = "make fast-src"
 fails = "bench"
-needs = ["build/fast/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*", "build/fast/src/tests/cases/*"]
 
 [[fault]]
 name = "commit_ack_kept_in_reset"
 patch = "tests/faults/commit_ack_kept_in_reset.patch"
 build = "make fast-src"
 fails = "bench"
-needs = ["build/fast/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*", "build/fast/src/tests/cases/*"]

@@ -119,7 +119,7 @@ name = "lp_sum_gate_closed"
 patch = "tests/faults/lp_sum_gate_closed.patch"
 build = "make lp-src"
 fails = "bench"
-needs = ["build/lp/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*"]
 
 # Each part of the commit and core reset repair undone must fail the bench:
 # the live list loaded again, the acknowledge after the load again, an
@@ -131,25 +131,25 @@ name = "commit_live_list"
 patch = "tests/faults/commit_live_list.patch"
 build = "make lp-src"
 fails = "bench"
-needs = ["build/lp/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*"]
 
 [[fault]]
 name = "commit_late_ack"
 patch = "tests/faults/commit_late_ack.patch"
 build = "make lp-src"
 fails = "bench"
-needs = ["build/lp/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*"]
 
 [[fault]]
 name = "reset_seen_at_effect"
 patch = "tests/faults/reset_seen_at_effect.patch"
 build = "make lp-src"
 fails = "bench"
-needs = ["build/lp/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*"]
 
 [[fault]]
 name = "commit_ack_kept_in_reset"
 patch = "tests/faults/commit_ack_kept_in_reset.patch"
 build = "make lp-src"
 fails = "bench"
-needs = ["build/lp/src/tests/cases/*"]
+needs = ["build/eco2/src/tests/cases/*", "build/lp/src/tests/cases/*"]
