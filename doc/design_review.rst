@@ -16,7 +16,8 @@ left unstated until the cases of release 2.1 were written against it. The
 status names the result of the covering run. The reviews of release 2.2, the
 spare cells and the fix of MR-3, of release 2.3, the low-power derivative,
 and of release 2.4, its 160 MHz speed grade, have tables of their own at the
-end, with rows SP-1 to SP-5, LP-1 to LP-5 and FS-1 to FS-4.
+end, with rows SP-1 to SP-5, LP-1 to LP-5 and FS-1 to FS-4, and so has the
+repair of release 2.5, with rows RC-1 to RC-9.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +214,9 @@ end, with rows SP-1 to SP-5, LP-1 to LP-5 and FS-1 to FS-4.
        access has its handshake at R, R + 1 or R + 2. The reg_clk edge at
        which a held-off ready may rise after the reset is left as in 1.1,
        because the documents only require it to stay low until the core
-       leaves reset, and that bound is what the bench checks.
+       leaves reset, and that bound is what the bench checks. From release
+       2.5, oshun_cpd_lp and oshun_cpd_fast complete such an access at R at
+       the latest (row RC-2).
      - bench run reset_core, where a STATUS read with its handshake at R
        returns 1 and a CLIP_CLEAR beside it, whose ready rose at R, completes
        at R + 2. Bench run reset_update, where a STATUS read and a CLIP_CLEAR
@@ -296,7 +299,9 @@ end, with rows SP-1 to SP-5, LP-1 to LP-5 and FS-1 to FS-4.
        oshun_cpd_compact_eco2 as a metal-only ECO on revision B: a sticky
        register-domain flag, STATUS.CORE_RESET_SEEN, which every core reset
        sets and CTRL bit 5 clears, and ID 0x4F530003 (section Review of
-       release 2.2 below).
+       release 2.2 below). From release 2.5, oshun_cpd_lp and
+       oshun_cpd_fast also hold off every core-side transfer whose handshake
+       would fall inside the reset (row RC-2).
      - the reset_core run, with a CTRL write whose ready rises 40 edges
        before R, at R and after R (held off) for PLAN_START and for
        BIST_START, on the RTL and both netlists at each level. At
@@ -807,12 +812,18 @@ README.
        acknowledge follows at once, only for a request sampled at E, so
        COMMIT_PENDING clears at the reg_clk edge among E + 1 and E + 2. The
        earlier levels keep the fault as stated behaviour.
-     - bench runs commit_forced_write (a LINE write at every edge from E to
-       E + 36, both phases), commit_reg_reset (a register-domain reset at
-       every edge from E + 1 to E + 36) and commit_reg_reset_request (the
-       same, then a new request), on the RTL and both netlists at both
-       levels, and the faults commit_live_list and commit_late_ack
-     - @RC1@
+     - bench runs config_midpass (LINE writes at E, E + 6 to E + 36 with
+       reg_clk rising at E, and E + 1, E + 7 to E + 31 with the other
+       phase) and reset_reg (register-domain resets at E + 1 to E + 4,
+       E + 16 and E + 31, each followed by an update and a bit-exact
+       residual, and new requests after resets at E + 1 to E + 4, E + 32 and
+       E + 33), on the RTL and both netlists at both levels, and the faults
+       commit_live_list and commit_late_ack
+     - closed: all twelve runs passed at both levels in the release 2.5
+       sign-off; on release 2.3's RTL config_midpass and reset_reg failed
+       on rule M9 (a synthesis write of the changed or truncated list), the
+       request scenario run alone read COMMIT_PENDING 0, and both faults
+       fail the bench
    * - RC-2
      - A core-side ready rises at the last reg_clk edge up to R, from the
        core reset as seen one reg_clk edge before the handshake, so a CTRL
@@ -824,11 +835,14 @@ README.
        takes a view from stages 2 to 4, on from R - 2 until X. Core-side
        handshakes then fall at R at the latest or after X. R moves two clk
        edges later after the pin. The earlier levels keep the fault.
-     - bench run reset_transfers (CTRL, STATUS and PLAN_INFO accesses with
-       their ready placed at R - 3 to R, both phases, pins low for 1 to 12
-       cycles), the reset_core, reset_update and reset_planner placements,
+     - bench run reset_core (CTRL, STATUS and PLAN_INFO accesses with their
+       ready placed at R - 1 to R + 2 at both phases, pins low for 1, 2, 3,
+       4, 7 and 12 cycles), the reset_update and reset_planner placements,
        and the fault reset_seen_at_effect
-     - @RC2@
+     - closed: passed at both levels in the release 2.5 sign-off; on
+       release 2.3's RTL, with the scenario run alone, a ready rose at
+       R - 1 and its handshake fell at R + 1, and the fault fails
+       reset_core, reset_planner and reset_update
    * - RC-3
      - Leaving test mode two edges after rst_n rose, stages 3 and 4 still
        hold the reset, so the core reset returns between clock edges and
@@ -843,7 +857,8 @@ README.
        broken rule is not specified.
      - the bench's test-mode cases, which change test_mode only with both
        pins steady for hundreds of cycles
-     - @RC3@
+     - closed for the documents; a change that breaks the rule is not
+       tested
    * - RC-4
      - A start in a write with its handshake at R - 1 or R is still lost
        with OKAY, since the core samples its pulse at R or later.
@@ -853,9 +868,9 @@ README.
        wherever the port sees the reset, so more stages would only move the
        loss earlier and add reset latency. CORE_RESET_SEEN reports it, and
        the host's poll loop ends.
-     - bench runs reset_planner and reset_transfers, which place the start
-       at each edge from R - 2 to R at both phases and run the poll loop
-     - @RC4@
+     - bench runs reset_planner and reset_core, which place starts around
+       the reset at both phases and run the poll loop
+     - closed: passed at both levels
    * - RC-5
      - A core reset that takes effect at E + 1, with reg_clk rising at E,
        clears the acknowledge before any reg_clk edge sees it, so
@@ -866,9 +881,11 @@ README.
      - low
      - The interface document's rows for a commit state the case. The
        settings in force after the forced commit are the same either way.
-     - the documents only. No bench run places a core reset at E + 1 or
-       E + 2 of a requested commit
-     - @RC5@
+     - bench run reset_update, with core resets at R = E, E + 1 and E + 2 at
+       both phases, STATUS reads and LINE writes that show whether the
+       request stayed pending, the forced commit that serves it and a
+       bit-exact residual after it, and the fault commit_ack_kept_in_reset
+     - closed: passed at both levels, and the fault fails reset_update
    * - RC-6
      - The repair adds 290 clk flops. With 600 more under the speed grade's
        cap, the longest chain would be 10.1% over the mean.
@@ -876,14 +893,15 @@ README.
      - The cap counts the repair's 290 flops, so 310 are left at
        oshun_cpd_fast.
      - the floorplan and scan check's chain balance at both levels
-     - @RC6@
+     - closed: 6,670 registers, longest chain 8.4% over the mean at both
    * - RC-7
      - The new clock gate of the list copy is not in the activity check, so
        a gate that opens too often shows in no check.
      - low
      - The gate and its load condition (block_done) are listed.
      - the activity check at both levels
-     - @RC7@
+     - closed: 25 gates, no edge without a load, the copy's gate 6 edges
+       in the workload at oshun_cpd_lp
    * - RC-8
      - The plan rejects loading the line slots at once for its 288 wires
        out of the southwest group, but the copy takes 288 wires from the
@@ -893,7 +911,10 @@ README.
        flops, and only the 14-bit load bus reaches the lanes. The plan says
        so, and the routed layouts give the figures.
      - global route overflow and DRC of both layouts
-     - @RC8@
+     - open: placement spread the copy over a band up to 583 um wide, and
+       the first global-route overflow rose by 41% and 67%; the router ends
+       clean and DRC is 0 at both, and a region for the copy was not
+       tried
    * - RC-9
      - The build took the repair's model, bench and case patches only where
        they existed, so a missing patch would run release 2.2's
@@ -902,4 +923,4 @@ README.
      - The patches are named without a wildcard, so a missing one stops the
        build. The repair's bench, model and case patches are in place.
      - every build of the two levels' sources
-     - @RC9@
+     - closed

@@ -23,13 +23,57 @@ final database, or from the report or check that a sentence names. Release
 release 2.3 record run and ``make lp-views`` on its final database. Release
 2.4 adds its 160 MHz speed grade ``oshun_cpd_fast``, whose figures come from
 the release 2.4 record run and ``make fast-views`` on its final database.
+Release 2.5 lays both out again, and its section gives their new figures.
+
+Commit and core reset repair, release 2.5
+=========================================
+
+Release 2.5 lays out ``oshun_cpd_lp`` and ``oshun_cpd_fast`` again with the
+repair of two faults that every earlier level has (*oshun-cpd ports and
+registers*, section Faults of the earlier levels). A chip at 133 MHz takes
+the new ``oshun_cpd_lp`` and one at 160 MHz the new ``oshun_cpd_fast``, from
+views/lp/ and views/fast/. The cell name, outline and all 181 LEF pins are
+drawn as before (``make lp-abstract-against-compact`` and ``make
+fast-abstract-against-lp``), so the chip swaps the views and changes nothing
+in its floorplan. Figures in this section come from the release 2.5 sign-off
+of each level and ``make lp-views`` and ``make fast-views`` on its final
+database, and they replace those of the two layouts in the sections below.
+
+Three things change for the chip:
+
+* rst_n passes four flops inside the macro instead of two, so a core reset
+  takes effect three clk edges after the first edge that samples the pin low
+  and ends three edges after the first that samples it high, two edges later
+  than before. The pin's budget (3.759 ns) and its minimum low time (two clk
+  cycles) stay. test_mode may change only while rst_n has held one level
+  for four clk cycles.
+* A commit takes the settings and the line list at the block end, and
+  COMMIT_PENDING clears one or two clk cycles later instead of about 35.
+  Software that polls COMMIT_PENDING needs no change.
+* The clock trees were built again. The chip balances its tree to the mean
+  insertion that oshun_insertion states: at the slow corner clk 1.879 ns and
+  reg_clk 1.953 ns at oshun_cpd_lp (fast corner 0.821 and 0.836 ns), and
+  clk 1.842 ns and reg_clk 1.859 ns at oshun_cpd_fast (0.807 and 0.793 ns).
+
+The power at the bench's workload is 30.597 mW at oshun_cpd_lp and
+36.840 mW at oshun_cpd_fast, with 0.107 and 0.144 mW kept under the goals for
+the largest spare branch that a later metal ECO may open. The abstract's
+antenna figures follow the new layouts, and the chip's antenna check must
+read those of the new views. The highest cumulative ratios are reg_clk with
+58.0 on Metal4 at oshun_cpd_lp, and rst_n with 193.2 on Metal3 at
+oshun_cpd_fast, whose first buffer stands 188 um east of the pin on one
+Metal3 run (``make antenna-pins BUILD_DIR=build/fast
+COMMITTED_VIEWS=views/fast``), under the kit's 200. The integration check
+placed two copies from the committed views and passed at both corners at
+133 MHz for oshun_cpd_lp and at 160 MHz for oshun_cpd_fast.
 
 160 MHz speed grade, release 2.4
 ================================
 
 A chip whose core clock runs at 160 MHz takes the layout of release 2.4,
 ``oshun_cpd_fast``. A chip at 133 MHz keeps the low-power layout of release
-2.3, ``oshun_cpd_lp``. Both behave alike at every port, cycle for cycle, with
+2.3, ``oshun_cpd_lp``, and release 2.5 replaced both layouts (section above).
+Both behave alike at every port, cycle for cycle, with
 the same register map, ID (0x4F530003), poll loop, BIST and update latency
 in cycles, and both fit the same slot: views/fast/ keeps the cell name
 oshun_cpd, and its outline and all 181 LEF pins are drawn exactly as in
@@ -69,8 +113,9 @@ Low-power derivative, release 2.3
 =================================
 
 The chip should take the layout of release 2.3, the low-power level
-``oshun_cpd_lp``. It behaves as the release 2.2 layout at every port, cycle
-for cycle, with the same register map, ID (0x4F530003), poll loop, BIST and
+``oshun_cpd_lp``, now in its release 2.5 layout (section above). The release
+2.3 layout behaved as the release 2.2 layout at every port, cycle for cycle,
+with the same register map, ID (0x4F530003), poll loop, BIST and
 update latency, and draws 30.321 mW at the bench's workload against
 36.918 mW (sign-off's power check at the typical corner in the functional
 mode). The level is built from RTL with clock gates on registers that load

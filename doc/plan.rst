@@ -2227,8 +2227,8 @@ domain into the core. Two other mends were weighed. Loading all 32 line slots
 at once at E + 1 would need no new flops, but each lane quadrant would then
 take 72 bits straight from the register domain's line flops, across the
 centre, where routing already sets closure. The copy's 288 inputs instead
-end at flops that placement is free to put beside the line flops, and only
-the 14 bits of the load bus travel to the lanes, as before. Locking the list
+end at flops that placement is free to put near the line flops, and only the
+14 bits of the load bus travel to the lanes, as before. Locking the list
 in the register domain until the copy ends would still lose it to a
 register-domain reset, which the interface allows at any time.
 
@@ -2285,7 +2285,69 @@ Cost and figures
      - oshun_cpd_lp
      - oshun_cpd_fast
      - Target
-   * - (measured at sign-off)
-     -
-     -
-     -
+   * - Registers (clk flops added)
+     - 6,670 (290)
+     - 6,670 (290)
+     - 600 added at oshun_cpd_fast
+   * - Longest scan chain over the mean
+     - 8.4% (910 against 840)
+     - 8.4% (910 against 840)
+     - 10%
+   * - Cells synthesized, placed
+     - 43,994, 55,449
+     - 45,420, 56,556
+     - 64,000
+   * - Final utilization
+     - 68.3%
+     - 68.9%
+     - -
+   * - Setup at the slow corner
+     - +0.297 ns at 7.518 ns
+     - +0.223 ns at 6.25 ns
+     - 0
+   * - Hold, worst corner
+     - +0.104 ns
+     - +0.107 ns
+     - 0
+   * - Power at the workload
+     - 30.597 mW (+0.276), 0.107 mW kept for a spare gate
+     - 36.840 mW (+0.110), 0.144 mW kept for a spare gate
+     - 33.2 and 39.9 mW
+   * - Clock insertion and skew
+     - 2.12 and 0.19 ns
+     - 2.06 and 0.17 ns
+     - 2.7 and 0.6 ns
+   * - Update latency in the workload
+     - 4,168 cycles
+     - 4,168 cycles
+     - 4,224 cycles
+
+The figures come from the release 2.5 sign-off of each level, and the added
+power in brackets is against the release 2.3 and 2.4 layouts (30.321 and
+36.730 mW). Most of it comes from the new layouts' clock trees and repair,
+not from the copy, whose gate opens once a block. Each level was laid out
+again from RTL with its release's flow and settings. Placement spread the
+288 copy flops over a band from x = 355 to 539 um at oshun_cpd_lp and from
+x = 334 to 917 um at oshun_cpd_fast, over most of the height, so the copy's
+wires are not as local as the choice above assumed. The global route's first
+overflow rose from 3,504 to 4,930 tracks at oshun_cpd_lp and from 4,336 to
+7,233 at oshun_cpd_fast, its last report reads 1 track at both, and detailed
+routing ends clean. A region that holds the copy beside the line flops was
+not tried.
+
+Checks
+------
+
+The bench of release 2.2 runs at both levels with the repair's bench, model
+and case patches (eco/commit_reset/), which change only the expectations that
+the repair moves and append the new scenarios to four of the twelve runs:
+core-side transfers around core resets whose pin stays low for 1, 2, 3, 4,
+7 and 12 cycles to reset_core, register-domain resets after a requested commit and
+new requests after them to reset_reg, core resets at a commit's block end to
+reset_update, and forced commits that meet host writes to config_midpass.
+Four faults, each undoing one part of the repair in a copy of the project
+(tests/faults/commit_live_list, commit_late_ack, commit_ack_kept_in_reset
+and reset_seen_at_effect), fail the bench in sign-off. The power RTL is
+proved against the release 2.2 RTL with the same repair (``make lp-prove``),
+the activity check counts the copy's gate against block_done, and every
+other check of both levels runs as before.
