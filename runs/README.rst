@@ -263,3 +263,24 @@ a figure that the run did not produce.
      - 4,336 first pass, 1 track at its last report (router clean)
      - 0
      - 883,132 (speed grade)
+   * - r19_commit_reset, first sign-off
+     - working build
+     - whole sign-off of oshun_cpd_lp and oshun_cpd_fast with the repair;
+       failed on the bench's 16 runs (at most 12), the views, the faults'
+       missing cases and the record, every other check passed
+     - +0.297 (low-power), +0.223 (speed grade)
+     - 0.000
+     - +0.104, +0.107
+     - 4,930 and 7,233 first pass, 1 track at the end (router clean)
+     - 0
+     - 902,582 (low-power), 913,015 (speed grade)
+   * - r19_commit_reset
+     - f17650d
+     - whole sign-off of all six levels SIGNOFF PASS with the record
+       (183 min), release runs of the two repaired levels
+     - +0.297 (low-power), +0.223 (speed grade)
+     - 0.000
+     - +0.104, +0.107
+     - 4,930 and 7,233 first pass, 1 track at the end (router clean)
+     - 0
+     - 902,582 (low-power), 913,015 (speed grade)

@@ -57,29 +57,29 @@ oshun_cpd_eco1,timed_endpoints,39444
 oshun_cpd_eco1,wire_length_um,2.89471e+06
 oshun_cpd_fast,bench_stall_cycles,0
 oshun_cpd_fast,bench_update_cycles,4168
-oshun_cpd_fast,cell_area_um2,883132
+oshun_cpd_fast,cell_area_um2,913015
 oshun_cpd_fast,core_area_um2,1.6745e+06
 oshun_cpd_fast,die_area_um2,1.75576e+06
 oshun_cpd_fast,excepted_endpoints,0
 oshun_cpd_fast,exceptions,4
-oshun_cpd_fast,hold_slack_ns,0.117197
+oshun_cpd_fast,hold_slack_ns,0.106932
 oshun_cpd_fast,period_ns,6.25
-oshun_cpd_fast,power_mw,36.7295
-oshun_cpd_fast,setup_slack_ns,0.186714
-oshun_cpd_fast,synth_cells,44936
-oshun_cpd_fast,timed_endpoints,39690
-oshun_cpd_fast,wire_length_um,2.78141e+06
+oshun_cpd_fast,power_mw,36.8397
+oshun_cpd_fast,setup_slack_ns,0.222717
+oshun_cpd_fast,synth_cells,45420
+oshun_cpd_fast,timed_endpoints,41428
+oshun_cpd_fast,wire_length_um,2.95637e+06
 oshun_cpd_lp,bench_stall_cycles,0
 oshun_cpd_lp,bench_update_cycles,4168
-oshun_cpd_lp,cell_area_um2,865736
+oshun_cpd_lp,cell_area_um2,902582
 oshun_cpd_lp,core_area_um2,1.6745e+06
 oshun_cpd_lp,die_area_um2,1.75576e+06
 oshun_cpd_lp,excepted_endpoints,0
 oshun_cpd_lp,exceptions,4
-oshun_cpd_lp,hold_slack_ns,0.123925
+oshun_cpd_lp,hold_slack_ns,0.10439
 oshun_cpd_lp,period_ns,7.518
-oshun_cpd_lp,power_mw,30.3209
-oshun_cpd_lp,setup_slack_ns,0.211548
-oshun_cpd_lp,synth_cells,43792
-oshun_cpd_lp,timed_endpoints,39690
-oshun_cpd_lp,wire_length_um,2.70754e+06
+oshun_cpd_lp,power_mw,30.597
+oshun_cpd_lp,setup_slack_ns,0.297202
+oshun_cpd_lp,synth_cells,43994
+oshun_cpd_lp,timed_endpoints,41428
+oshun_cpd_lp,wire_length_um,2.89494e+06
